@@ -45,3 +45,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Power from the halftone at the finest set, both passes busy
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
