@@ -1,0 +1,26 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools
+
+THREADS ?= 8
+
+# Synthesis: flat netlist at the slow corner, with the inner stages that guide the equivalence check
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: one session for each stage script, which sources tools/hooks/<step>.tcl where one exists
+LAYOUT = laypnr -exit
+export TOOL_HOOKS := $(CURDIR)/tools/hooks
+
+# Equivalence of a netlist to the RTL
+EQUIVALENCE = tools/equivalence.sh
+
+# Simulation, four-state
+SIMULATE = poppy sim
+
+# Four-state run of the whole chip from reset, with the kit's cell and pad models
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+ $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+ $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+XPROP = $(SIMULATE) $(RTL_FILES) tb/sram_models.sv tb/xprop_tb.sv $(addprefix -v ,$(KIT_MODELS)) \
+ -nospecify --top xprop_tb --seed 1 --timescale 1ns/1ps
+
+# Commands that the targets above need on PATH
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
