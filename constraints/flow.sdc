@@ -1,0 +1,32 @@
+# Layout constraints: the functional clocks with the test pins left free
+source [file join [file dirname [info script]] functional.sdc]
+
+# Forwarded clock before the tree
+# Until the clock tree is built the clocks are ideal, and code_clk would leave out the delay of its own output pad
+# into the board's load. We give it the slow corner's pad delay as latency for setup, and leave hold at the code
+# port to the repair after the tree, because one ideal latency cannot stand for both corners.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 4.5 [get_clocks code_clk]
+    set_false_path -hold -to $host_outputs
+}
+
+# Test pins
+# The layout times test_mode and scan_en as live inputs, so that shift paths get hold repair and the scan enable
+# tree is sized at the core clock. Sign-off holds them by case analysis in each mode.
+set test_inputs [get_ports {test_mode[*] scan_en scan_in[0] scan_in[1]}]
+set_input_delay -clock clk -max 2.5 $test_inputs
+set_input_delay -clock clk -min 0.0 $test_inputs
+set_input_delay -clock hst_clk -max 3.0 [get_ports {scan_in[2]}]
+set_input_delay -clock hst_clk -min 0.0 [get_ports {scan_in[2]}]
+
+# test_mode changes only under rst_n, and scan_en only between shift and capture at the tester's pace, so
+# neither needs a hold check against the clock trees' insertion delay.
+set_false_path -hold -from [get_ports {test_mode[*] scan_en}]
+
+# Scan outputs
+# The tester strobes scan_out only during shift and reads the BIST status once done is high, so these outputs get a
+# bound of the shift period instead of a core cycle.
+set_output_delay -clock clk -max 2.5 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+set_max_delay 40.0 -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
