@@ -1,0 +1,66 @@
+# Pherkad-JXR layout settings, by stage of the flow
+proc setting {name value} {
+    if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+
+# Platform
+# The pads' timing views come from the PDK, as in sign-off, and all other views from the flow's platform.
+setting PLACE_SITE CoreSite
+setting MIN_ROUTING_LAYER Metal2
+setting MAX_ROUTING_LAYER TopMetal2
+setting SETRC_FILE $::env(PLATFORM_DIR)/setRC.tcl
+setting DONT_USE_CELLS {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl?q_1 sg13g2_dllr_1 sg13g2_dlhr_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+setting TIEHI_CELL_AND_PORT {sg13g2_tiehi L_HI}
+setting TIELO_CELL_AND_PORT {sg13g2_tielo L_LO}
+
+# Floorplan
+setting CORE_UTILIZATION 53
+setting CORE_MARGIN 36
+setting IO_LENGTH 180
+setting IO_BONDPAD_SIZE 70
+setting IO_BONDPAD_NAME bondpad_70x70
+setting IO_SEALRING_OFFSET 70
+setting IO_PAD_GAP 2.0
+setting IO_FILLER_CELLS {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# Pad instances are named u_pad_<side><order>_<port>, in the pinout's order on each side.
+setting PAD_NAME_REGEX {u_pad_([nsew])([0-9]+)_}
+# Spread of each side: {pads start end packed}, start and end as shares of the side's pad row.
+setting IO_WEST_GROUPS {{24 0.0 1.0 0}}
+setting IO_NORTH_GROUPS {{11 0.0 0.5 0} {4 0.5 1.0 0}}
+setting IO_EAST_GROUPS {{17 0.0 1.0 1}}
+setting IO_SOUTH_GROUPS {{22 0.0 1.0 0}}
+setting COEFFICIENT_RAM RM_IHPSG13_1P_512x64_c2_bm_bist
+setting QMAP_RAM RM_IHPSG13_1P_64x64_c2_bm_bist
+setting MACRO_PLACE_HALO {10 10}
+setting MACRO_COLUMN_GAP 40
+setting MACRO_CHANNEL_MIN 60
+setting MACRO_CHANNEL_TRACK_SHARE 0.6
+setting SOUTH_BAND 0.45
+setting MANUFACTURING_GRID 0.005
+
+# Scan
+setting SCAN_FLOPS {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+setting SCAN_LOCKUP_CELL sg13g2_dllrq_1
+setting SCAN_COLUMN_WIDTH 60
+
+# Power grid
+setting PDN_RING_WIDTH 10.0
+setting PDN_RING_SPACING 3.0
+setting PDN_RING_OFFSET 4.0
+setting PDN_TOP_WIDTH 5.0
+setting PDN_TOP_PITCH 60.0
+setting PDN_MACRO_WIDTH 2.0
+setting PDN_MACRO_PITCH 20.0
+
+# Placement
+setting PLACE_DENSITY 0.60
+setting HOLD_SLACK_MARGIN 0.1
+setting SETUP_SLACK_MARGIN 0.0
+setting TNS_END_PERCENT 100
+
+# Clock tree
+setting CTS_CLUSTER_SIZE 8
+setting CTS_BUF_DISTANCE 100
+setting CTS_CLUSTER_DIAMETER 60
+setting CTS_MAX_SKEW 0.25
+setting CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
