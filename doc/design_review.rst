@@ -1,0 +1,181 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the statement
+of work and the plan, and who worked concrete cases through it. Every finding
+below was checked against the kit's data where it rests on a figure, and the
+specification carries the fix. R13 to R18 came from a second reading of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One working configuration served two strips, so a copy at the strip
+       boundary let strip N be coded with settings that pass one never
+       measured, and a ``ring_ld`` in the copy's clk cycle could tear a field
+       (0x0FFF and 0x1000 read as 0x1FFF).
+     - high
+     - A pending copy held still in the ring domain, sent by request and
+       acknowledge, and one configuration slot per strip, taken when pass one
+       starts it and used by both passes.
+     - ring
+   * - R2
+     - Configuration written before or around ``rst_n`` was lost, and every
+       later strip was coded with defaults.
+     - high
+     - A configuration is never lost on the way. ``rst_n`` drops a pending
+       copy, but the ring then sends its current shadow, so the first strip
+       after ``rst_n`` takes the newest configuration.
+     - ring
+   * - R3
+     - ``hst_rst_n`` with strip N's last bytes in the code FIFO truncated N
+       unflagged, while a strip between the passes survived, so a resending
+       SoC got N+1, N, N+1.
+     - high
+     - ``hst_rst_n`` discards every strip not sent in full, frees both banks
+       and both map halves, and reports the first discarded strip.
+     - hstrst
+   * - R4
+     - After ``rst_n`` alone the chip granted 16 fresh credits while the SoC
+       still held up to 16, and credits returned just after a release were
+       lost in a synchronizer, so the code port could stall for good.
+     - high
+     - The link stays disarmed after ``rst_n`` until ``hst_rst_n``. Each port
+       signals ready after its reset, and the ring accepts shifts from the
+       third edge.
+     - credits, resets
+   * - R5
+     - Pass two as one stream could not meet the macroblock time: with 12
+       nonzero coefficients in each Y block and 4 in each chroma block (320 of
+       720) a macroblock took 472 cycles, because its coded-block flags come
+       before its coefficients.
+     - high
+     - Pass two in two stages through the bank, the coder one component
+       behind on the nonzero words only, header fields sent with the
+       symbols, and the strip decision overlapping the last macroblock.
+     - r5r6 (384 cycles for it and for a 384-nonzero macroblock)
+   * - R6
+     - The transform's second stage shared the LANES datapath, 408 cycles a
+       macroblock and 74.6 Mpixel/s.
+     - medium
+     - Second stage in a serial datapath of its own (under 170 cycles a
+       macroblock), which reads the DC values in place so that they need no
+       second buffer.
+     - workload, r5r6
+   * - R7
+     - With a 16-byte code FIFO, a strip of alternating dense and sparse
+       macroblocks ran at 66 Mpixel/s, and any strip above 10.1 bits a pixel
+       at 66.7.
+     - medium
+     - Budget at most 41,386 bits, a 32-byte code FIFO sized from rate
+       control's backlog rule, and "the strip fits the code port" in the
+       throughput condition.
+     - workload
+   * - R8
+     - Host-link outputs missed hold against ``code_clk`` by 0.41 ns at the
+       fast corner (0.30 ns at the slow one), and one clock leaf could not
+       drive twelve flops under the kit's fanout limit of 8.
+     - high
+     - About 0.5 ns of delay from each output flop to its pad, the code
+       port's flops under one parent buffer beside the ``code_clk`` driver,
+       and the code pads packed around ``code_clk``.
+     - sign-off timing in func and shift, both corners, 10 pF
+   * - R9
+     - The west supply pad carried 68 to 82 mA in a resistive model, while
+       connections sized for the 45 mA mean reached 106 to 128% of the DC
+       limit.
+     - high
+     - A north VDD/VSS pair moved into the host link's half, and each pad's
+       ring segment and vias sized from per-pad currents, at least 85 mA for
+       the west pad.
+     - EM script
+   * - R10
+     - The SRAM hold on A_DIN (1.05 ns slow, 0.41 ns fast) against a flop
+       clock-to-Q of 0.40 and 0.15 ns needed delay on about 1,800 inputs that
+       neither the channels nor the cell count held.
+     - medium
+     - Whole-word writes (A_BM tied high), SRAM clocks early by useful skew
+       or delay once on each shared write bus, the cells counted in the
+       channels.
+     - placement run, sign-off hold
+   * - R11
+     - BIST done and fail, and ``scan_out`` in capture mode, could not meet
+       8.333 ns through a 4 mA pad into 10 pF (8.61 ns for the pad alone).
+     - medium
+     - ``scan_out`` on 16 mA pads, done and fail sticky, and the outputs
+       untimed outside shift with the written reason.
+     - sign-off timing in capture and bist, bist
+   * - R12
+     - Changing test pins only under ``rst_n`` made capture impossible, and
+       ``scan_en`` high in func, bist or code 11 put every flop in shift.
+     - medium
+     - The rule holds for ``test_mode`` only, and ``scan_en`` is forced low
+       outside mode 01.
+     - scan_func, scan shift on the netlist
+   * - R13
+     - A strip decision that read how far the coder had got when the
+       quantizer finished would change the bytes with credit timing at the
+       code port.
+     - high
+     - The decision uses fixed points only: the coded size of macroblocks 0
+       to 13 and the estimates of 14 and 15.
+     - credits, model tests
+   * - R14
+     - A strip resent after ``hst_rst_n`` could start from scan counts, code
+       tables or a bias that the discarded strips had moved, and code
+       differently from the first time.
+     - high
+     - Scan states and code tables restart at every strip, and the bias
+       returns to 0 at ``hst_rst_n``.
+     - hstrst (decoding the resent strips), model tests
+   * - R15
+     - A second ``ring_ld`` during a transfer, or a configuration written
+       while ``rst_n`` is held, could let an older copy replace a newer one.
+     - high
+     - The newest shadow is resent after the acknowledge, and ``rst_n`` drops
+       the pending copy.
+     - ring
+   * - R16
+     - An asynchronous reset edge could tear state in a domain that keeps
+       running, such as a configuration word being sampled.
+     - high
+     - Data crossing a domain is never reset. Resets reach other domains
+       through a synchronizer on assertion and act there as synchronous
+       clears, and the minimum reset lengths include that delay.
+     - resets_random
+   * - R17
+     - The host link could stay closed when ``hst_rst_n`` is released before
+       ``rst_n``.
+     - medium
+     - The link is armed by any ``hst_rst_n`` that overlaps ``rst_n``, in
+       either release order.
+     - hstrst
+   * - R18
+     - A code FIFO sized without a bound on the spread between neighbouring
+       macroblocks could stall the coder at every dense macroblock.
+     - medium
+     - 32 bytes, with rate control's backlog rule keeping the estimated
+       running backlog within the FIFO.
+     - workload, model tests
+
+The review also recomputed and found sound the pad and supply counts (58 + 12 +
+8 = 78, each side within its row), the memory capacities, the macro area and
+core size, the SRAM read budget (about 1.0 ns of slack after derate), host
+input capture with hold padding, a first static drop model, the BIST_EN entry
+sequence and the bus-invert rule.
+
+Three points stay open. A macroblock with a component that has no LP or no HP
+symbols can take up to 4 cycles more than its nonzero count in pass two. The
+halftone at the finest set is paced by the code port, so the power window is
+measured from the run rather than assumed continuous. No bench case yet makes
+the backlog limit of R18 pick a coarser set among distinct QP values, so that
+rule is covered by the model tests alone, and a mutant of rate control
+survives there.
