@@ -10,5 +10,6 @@ foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
 read_def $folder/$::env(DESIGN_TOP).def
 
 # Cells and macros over the pad ring, without the supply mesh
-save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
+save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     $folder/$::env(DESIGN_TOP).png
