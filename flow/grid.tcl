@@ -34,6 +34,7 @@ check_power_grid -net VSS
 # configuration's power sources
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/grid
 set sources [open $build/grid/power_sources.toml w]
 foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     set rings {}
