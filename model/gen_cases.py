@@ -283,6 +283,58 @@ def r5_strip(seed):
     return pixels
 
 
+# Strips for the backlog rule
+
+BACKLOG_QP = (0x06, 0x0C, 0x18, 0x30)
+BACKLOG_CONFIG = model.make_config(BACKLOG_QP, 64000)
+
+
+def mb_set0_estimate(pixels):
+    planes = model.mb_components(pixels)
+    blocks = [model.first_stage(plane) for plane in planes]
+    arrays = [model.pass_one_array(blocks[c], model.second_stage(blocks[c])) for c in range(3)]
+    return model.mb_estimates(arrays, BACKLOG_QP)[0][0]
+
+
+def backlog_strip(seed, first_line):
+    """Smooth gradient with grain, drawn again per MB until its set-0 estimate is 140 to 240 bits above SHARE.
+
+    Each such MB fits the backlog limit alone, but not after another one, so the rule moves every second MB
+    to set 1 while a decision without the backlog would keep set 0 throughout.
+    """
+    low, high = model.SHARE + 140, model.SHARE + 240
+    pixels = []
+    for m in range(16):
+        for trial in range(2000):
+            generator = random.Random(seed * 100000 + m * 1000 + trial)
+            amplitude = 8 + trial // 8
+            mb = []
+            for n in range(256):
+                j, i = n >> 4, n & 15
+                x = 16 * m + 4 * (j & 3) + (i & 3)
+                y = first_line + 4 * (j >> 2) + (i >> 2)
+                r = 95 + 0.35 * y + 35 * wave(x / 230.0)
+                g = 135 + 30 * wave((x + 2 * y) / 310.0)
+                b = 190 - 0.25 * x
+                mb.append(rgb(r + grain(generator, amplitude), g + grain(generator, amplitude),
+                              b + grain(generator, amplitude)))
+            if low <= mb_set0_estimate(mb) <= high:
+                break
+        else:
+            raise SystemExit("case check failed: no grain fits MB %d of the backlog strip" % m)
+        pixels.extend(mb)
+    return pixels
+
+
+def decide_without_backlog(strip):
+    """The strip's quantizer indices if the backlog rule never limited a pick."""
+    picks = []
+    for m, pref in enumerate(strip.decision["prefs"]):
+        fitting = [k for k in range(pref, 4) if strip.est[m][k] <= model.SHARE + model.CAP]
+        picks.append(fitting[0] if fitting else 3)
+    return picks
+
+
 # Files
 
 def write_lines(path, lines):
@@ -375,8 +427,18 @@ def main(argv):
     mixed = [text[0], photo[1], text[1], photo[2], text[2], photo[3]]
     budgets = [model.make_config(fine, 16000)] * 2 + [model.make_config(fine, 8000)] * 2
     budgets += [model.make_config(model.DEFAULT_QP, 2000), model.make_config(fine, 24000)]
-    results = write_case(folder, "rate", mixed, budgets, restarts=range(6))
+    mixed += [backlog_strip(7, 0), backlog_strip(8, 40)]
+    budgets += [BACKLOG_CONFIG] * 2
+    results = write_case(folder, "rate", mixed, budgets, restarts=range(8))
     report("rate", results)
+    for start in range(8):
+        restarted = model.encode_strips_detail(mixed[start:], budgets[start:])
+        for t, s in enumerate(restarted):
+            if start + t >= 6:
+                moved = sum(1 for q, p in zip(s.qidx, decide_without_backlog(s)) if q != p)
+                require(s.decision["base"] == 0 and moved >= 6,
+                        "rate strip %d after a restart at %d has base %d and %d MBs moved by the backlog" % (
+                            start + t, start, s.decision["base"], moved))
 
     switch = strips_from_rows(photo_rows(96, 64, 505))
     for k in (1, 2, 3):
