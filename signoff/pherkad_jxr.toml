@@ -52,3 +52,29 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# Where each core supply pad meets its ring segment, as the grid stage writes them
+sources.VDD = [["TopMetal1", 2695.12, 1433.00], ["TopMetal2", 809.00, 2694.46], ["TopMetal2", 1963.00, 2694.46], ["TopMetal2", 1026.00, 333.32], ["TopMetal2", 2113.00, 333.32], ["TopMetal1", 334.16, 1366.00]]
+sources.VSS = [["TopMetal1", 2682.12, 1351.00], ["TopMetal2", 700.00, 2681.46], ["TopMetal2", 2262.00, 2681.46], ["TopMetal2", 918.00, 346.32], ["TopMetal2", 2221.00, 346.32], ["TopMetal1", 347.16, 1266.00]]
+
+# Scan, added by the layout flow
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the three chains, the lockup latch and the scan_out muxes are added by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_2"]
+reason = "lockup latch where chain 2 passes from hst_clk to ring_clk"
+
+# Board load beyond the output pads' own limit
+
+[[timing.macro_pin]]
+name = ["u_pad_n11_hst_credit/pad", "u_pad_e02_code_data0/pad", "u_pad_e03_code_data1/pad", "u_pad_e04_code_data2/pad",
+        "u_pad_e05_code_data3/pad", "u_pad_e06_code_inv/pad", "u_pad_e09_code_clk/pad", "u_pad_e10_code_valid/pad",
+        "u_pad_e11_code_eos/pad", "u_pad_e13_code_data4/pad", "u_pad_e14_code_data5/pad", "u_pad_e15_code_data6/pad",
+        "u_pad_e16_code_data7/pad", "u_pad_s05_ring_so/pad", "u_pad_s20_scan_out0/pad", "u_pad_s21_scan_out1/pad",
+        "u_pad_s22_scan_out2/pad"]
+reason = "the board's 10 pF lies beyond the output pad's Liberty limit of about 2.1 pF but inside its delay tables"
