@@ -164,7 +164,8 @@ plan.
      - medium
      - 32 bytes, with rate control's backlog rule keeping the estimated
        running backlog within the FIFO.
-     - workload, model tests
+     - workload, model tests, hstrst (rate strips 6 and 7, where the rule
+       moves every other macroblock)
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and
@@ -172,10 +173,7 @@ core size, the SRAM read budget (about 1.0 ns of slack after derate), host
 input capture with hold padding, a first static drop model, the BIST_EN entry
 sequence and the bus-invert rule.
 
-Three points stay open. A macroblock with a component that has no LP or no HP
+Two points stay open. A macroblock with a component that has no LP or no HP
 symbols can take up to 4 cycles more than its nonzero count in pass two. The
 halftone at the finest set is paced by the code port, so the power window is
-measured from the run rather than assumed continuous. No bench case yet makes
-the backlog limit of R18 pick a coarser set among distinct QP values, so that
-rule is covered by the model tests alone, and a mutant of rate control
-survives there.
+measured from the run rather than assumed continuous.

@@ -330,8 +330,9 @@ without their synchronizers.
 
 There are three scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 and 1 are in the ``clk`` domain, and chain 2 runs through the ``hst_clk``
-domain and then the ``ring_clk`` domain. Their lengths are those of the
-stitched netlist.
+domain and then the ``ring_clk`` domain, with a lockup latch between the two.
+Their lengths are those of the stitched netlist (5,240, 5,240 and 841 flops in
+the first placement).
 
 Memory BIST starts when ``rst_n`` is released with ``test_mode`` = 10. It runs
 March C- on all thirteen SRAMs and raises done within 11,000 ``clk`` cycles.

@@ -586,9 +586,11 @@ The clock-to-output figures are the kit's slow Liberty of the 512x64 macro
 (rise, 5 to 10 fF). The 64x64 macro is faster (5.18 to 5.24 ns). The setup of
 the capture register and a short wire take about 0.3 ns, which leaves about 1.0
 ns of slack at the slow corner. The layout does not reach this yet. The first
-placement missed the path from A_CLK to a read capture flop by 0.11 ns, and the
-first clock tree by 0.24 ns, so the capture flops and the SRAM clock arrival
-still need work there.
+placement (run record "First placement") left the capture flops about 800 um
+from the macro pins, which cost the path 0.9 ns of buffers and wire and missed
+it by 0.11 ns (0.24 ns after the clock-tree trial). The capture flops must be
+placed at the pins before global placement, and the SRAM clock can arrive
+early.
 
 The hold time of the macro on A_DIN is 1.05 ns at the slow corner and 0.41 ns
 at the fast one, with a negative setup, against a flop clock-to-Q of 0.40 and
@@ -625,10 +627,11 @@ corners. ring_clk is a small tree in the south band. Clock gates are
 ``sg13g2_slgcp_1`` behind ``jxr_icg``, with the test enable driven by the
 core's gated scan enable.
 
-The first clock tree gives clk an insertion delay of 4.51 to 4.61 ns at the
-slow corner with 108 ps of skew. The tool reports 584 ps of skew on hst_clk,
-but the 39 registers on host-link ports lie within 67 ps (slow) and 25 ps
-(fast) of their mean, well inside the 300 ps that we ask.
+The clock-tree trial of the first placement (run record "First placement")
+gives clk an insertion delay of 4.51 to 4.61 ns at the slow corner with 108 ps
+of skew. The tool reports 584 ps of skew on hst_clk, but the 39 registers on
+host-link ports lie within 67 ps (slow) and 25 ps (fast) of their mean, well
+inside the 300 ps that we ask.
 
 Host link timing
 ----------------

@@ -44,7 +44,7 @@ capture flop of its wrapper::
 
 The capture flops were placed about 800 um from the macro pins, which costs
 the path 0.9 ns of buffers and wire. The specification puts them at the pin
-edge. This is within the milestone's bound of -0.42 ns, and the fix (placing
+edge. This is within the placement bound of -0.42 ns (5% of the period), and the fix (placing
 the capture flops next to the pins before global placement, so that the
 placer keeps them there) is left for the clock-tree and routing runs, where
 the SRAM clock arrival can also be set early.
