@@ -2,11 +2,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the statement
-of work and the plan, and who worked concrete cases through it. Every finding
-below was checked against the kit's data where it rests on a figure, and the
-specification carries the fix. R13 to R18 came from a second reading of the
-plan.
+The plan was reviewed before design work against the statement of work alone,
+by working concrete cases through it. Every finding below was checked against
+the kit's data where it rests on a figure, and the specification carries the
+fix. R13 to R18 came from a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
