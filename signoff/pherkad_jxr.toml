@@ -32,20 +32,6 @@ model = ["tb/sram_models.sv"]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/sram_models.sv"]
 
-# Pad cells' timing views beside the kit's standard cells
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
 # Power from the halftone at the finest set, both passes busy
 
 [power]
@@ -78,3 +64,141 @@ name = ["u_pad_n11_hst_credit/pad", "u_pad_e02_code_data0/pad", "u_pad_e03_code_
         "u_pad_e16_code_data7/pad", "u_pad_s05_ring_so/pad", "u_pad_s20_scan_out0/pad", "u_pad_s21_scan_out1/pad",
         "u_pad_s22_scan_out2/pad"]
 reason = "the board's 10 pF lies beyond the output pad's Liberty limit of about 2.1 pF but inside its delay tables"
+
+# Bond pads over the pad ring, from the flow platform
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# Pad ring cells, with the views the layout was made with
+
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadOut4mA"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_code_fifo.rptr_gray", "u_core.u_code_fifo.wptr_gray", "u_core.u_pix_fifo.rptr_gray",
+        "u_core.u_pix_fifo.wptr_gray", "u_core.u_ctx.strips_sent_gray", "u_core.u_ctx.first_discarded",
+        "u_core.u_hrx.overrun", "u_core.u_mbist.fail", "u_core.u_tac.bist_done", "u_core.u_rc.cfg_ack",
+        "u_core.u_rc.cfg_valid", "u_core.u_ring.cfg_req"]
+reason = "FIFO pointers and the sent-strip count move in Gray code; first_discarded changes only while hst_rst_n is low and is read afterwards; the rest are single flags from flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pix_fifo.g_entry[*].word", "u_core.u_code_fifo.g_entry[*].word"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.pending"]
+to = ["u_core.u_rc.current"]
+reason = "the pending copy is loaded a ring cycle before cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it on its synchronized cfg_req"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_rst.u_ring_core_sync.sync_stage1"]
+reason = "rst_n reaches the ring clock as a synchronized clear of the pending copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["hst_rst_n"]
+to = ["u_core.u_rst.u_hst_level_sync.sync_stage1"]
+reason = "hst_rst_n reaches the core clock as a synchronized flush"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hst_rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously through the scan-bypass AND-OR gate in front of its domain and is released through that domain's synchronizer; the gate stays glitch-free when test_mode changes"
