@@ -202,3 +202,8 @@ reason = "hst_rst_n reaches the core clock as a synchronized flush"
 scheme = "other"
 from = ["rst_n", "hst_rst_n", "ring_rst_n"]
 reason = "each reset asserts asynchronously through the scan-bypass AND-OR gate in front of its domain and is released through that domain's synchronizer; the gate stays glitch-free when test_mode changes"
+
+# The kit's extra DRC rules run on one core for over an hour at this size; a release leaves them out too
+
+[decks]
+extra_rules = false
