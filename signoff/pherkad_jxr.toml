@@ -3,10 +3,14 @@
 include = "signoff/pherkad_jxr.limits.toml"
 design = "design.json"
 
-[files]
+[vars]
+final = "build/flow/final"
 synth = "build/flow/synth/pherkad_jxr.v"
-def = "build/flow/final/pherkad_jxr.def"
-gds = "build/flow/final/pherkad_jxr.gds"
+
+[files]
+synth = "$synth"
+def = "$final/pherkad_jxr.def"
+gds = "$final/pherkad_jxr.gds"
 
 [[mode]]
 name = "func"
