@@ -24,3 +24,11 @@ XPROP = $(SIMULATE) $(RTL_FILES) tb/sram_models.sv tb/xprop_tb.sv $(addprefix -v
 
 # Commands that the targets above need on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+# Checks on the final netlist in the simulator: scan shift through every chain, and memory BIST with and
+# without a planted fault. CHECK_NETLIST and CHECKS are set by the make targets that use these.
+SCAN_SHIFT_SIM = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv $(CHECK_NETLIST) \
+ $(CHECKS)/scan/scan_chain_taps.sv checks/scan_shift_tb.sv -nospecify --top scan_shift_tb --timescale 1ns/1ps \
+ --seed 1 --threads $(THREADS)
+BIST_NETLIST_SIM = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv $(CHECK_NETLIST) \
+ checks/bist_netlist_tb.sv -nospecify --top bist_netlist_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
