@@ -15,6 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export DESIGN_TOP BUILD PLATFORM_DIR MACROS THREADS RTL_FILES
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
 export SDC_FILE := $(CURDIR)/constraints/flow.sdc
+export SHIFT_SDC_FILE := $(CURDIR)/constraints/shift.sdc
 export SYNTH_STAGES := $(CURDIR)/$(BUILD)/synth/stages
 
 # Synthesis maps to plain flops, which the layout swaps for scan flops, and leaves delay cells to hold repair.
@@ -34,8 +35,14 @@ PLACED_DEF = $(BUILD)/place/$(DESIGN_TOP).def
 PLACED_NETLIST = $(BUILD)/place/$(DESIGN_TOP).v
 
 CTS_DB = $(BUILD)/cts/$(DESIGN_TOP).odb
+GRT_DB = $(BUILD)/grt/$(DESIGN_TOP).odb
+ROUTE_DB = $(BUILD)/route/$(DESIGN_TOP).odb
+ECO_DB = $(BUILD)/eco/$(DESIGN_TOP).odb
+FINAL_DB = $(BUILD)/final/$(DESIGN_TOP).odb
+FINAL_DEF = $(BUILD)/final/$(DESIGN_TOP).def
+FINAL_NETLIST = $(BUILD)/final/$(DESIGN_TOP).v
 
-.PHONY: synth floorplan grid place cts eq early check picture ci-flow ci model-tests function xprop
+.PHONY: signoff synth floorplan grid place cts grt route final gds eco eq early check picture ci-flow ci model-tests function xprop
 
 # Flow through placement, as CI runs it
 ci-flow: synth floorplan grid place eq early check
@@ -59,6 +66,37 @@ place: grid
 cts: place
 	@$(STAGE) cts "$(PLACED_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl $(wildcard tools/hooks/cts*.tcl)" "$(CTS_DB)" \
 	 $(LAYOUT) flow/cts.tcl
+
+# Global route, outside CI
+grt: cts
+	@$(STAGE) grt "$(CTS_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/grt.tcl $(wildcard tools/hooks/grt*.tcl)" "$(GRT_DB)" \
+	 $(LAYOUT) flow/grt.tcl
+
+# Detailed route and antenna repair, outside CI
+route: grt
+	@$(STAGE) route "$(GRT_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl $(wildcard tools/hooks/route*.tcl)" "$(ROUTE_DB)" \
+	 $(LAYOUT) flow/route.tcl
+
+# ECO on the routed database: host link delay chains on extracted wires, repair of the last misses
+eco: route
+	@$(STAGE) eco "$(ROUTE_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/eco.tcl $(wildcard tools/hooks/eco*.tcl)" "$(ECO_DB)" \
+	 $(LAYOUT) flow/eco.tcl
+
+# Fill cells, the database, DEF and netlist for sign-off
+final: eco
+	@FINAL_FROM=eco $(STAGE) final "$(ECO_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl)" \
+	 "$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)" $(LAYOUT) flow/final.tcl
+
+FINAL_GDS = $(BUILD)/final/$(DESIGN_TOP).gds
+
+# GDS with seal ring and metal fill
+gds: final
+	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh" "$(FINAL_GDS)" flow/gds.sh
+
+# The whole sign-off run on the final layout, then the project's own checks
+signoff: gds
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out build/signoff/$(DESIGN_TOP)
+	$(MAKE) --no-print-directory checks
 
 # Placed netlist against the RTL, scan held off
 eq: place
@@ -105,3 +143,67 @@ ci:
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done; \
 	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Checks of the final netlist and layout that sign-off does not make
+CHECKS = build/checks
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+CHECK_DEF ?= $(FINAL_DEF)
+SCAN_REPORT ?= $(BUILD)/logs/place.log
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+CLOCK_SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+CLOCK_SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
+BIST_RUNS = "clean" \
+ "bank0_ram0 +sram_fault=u_bank[0].u_ram[0],97,13,1" "bank0_ram1 +sram_fault=u_bank[0].u_ram[1],194,26,0" \
+ "bank0_ram2 +sram_fault=u_bank[0].u_ram[2],291,39,1" "bank0_ram3 +sram_fault=u_bank[0].u_ram[3],388,52,0" \
+ "bank0_ram4 +sram_fault=u_bank[0].u_ram[4],485,1,1" "bank0_ram5 +sram_fault=u_bank[0].u_ram[5],70,14,0" \
+ "bank1_ram0 +sram_fault=u_bank[1].u_ram[0],167,27,1" "bank1_ram1 +sram_fault=u_bank[1].u_ram[1],264,40,0" \
+ "bank1_ram2 +sram_fault=u_bank[1].u_ram[2],361,53,1" "bank1_ram3 +sram_fault=u_bank[1].u_ram[3],458,2,0" \
+ "bank1_ram4 +sram_fault=u_bank[1].u_ram[4],43,15,1" "bank1_ram5 +sram_fault=u_bank[1].u_ram[5],140,28,0" \
+ "qmap +sram_fault=64x64,37,45,1"
+CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
+
+.PHONY: checks scan-shift bist-netlist clock-tree em
+
+checks: scan-shift bist-netlist clock-tree em
+
+# Flush, pattern, capture and unload through every chain
+scan-shift:
+	@mkdir -p $(CHECKS)/scan
+	python3 checks/scan_chains.py --netlist $(CHECK_NETLIST) --models $(KIT_MODELS) tb/sram_models.sv \
+	 --report $(SCAN_REPORT) --out $(CHECKS)/scan
+	@$(SCAN_SHIFT_SIM) > $(CHECKS)/scan/scan_shift.log 2>&1; status=$$?; \
+	 grep -E "^(chain|note)" $(CHECKS)/scan/scan_shift.log; \
+	 [ $$status -eq 0 ] && grep -q "SCAN SHIFT PASS" $(CHECKS)/scan/scan_shift.log || \
+	 { tail -n 30 $(CHECKS)/scan/scan_shift.log; echo "scan-shift: failed"; exit 1; }
+	@echo "scan-shift: passed"
+
+# Memory BIST clean and with a planted stuck-at bit
+bist-netlist:
+	@mkdir -p $(CHECKS)/bist
+	@for run in $(BIST_RUNS); do \
+	  set -- $$run; name=$$1; shift; \
+	  $(BIST_NETLIST_SIM) "$$@" > $(CHECKS)/bist/$$name.log 2>&1; status=$$?; \
+	  grep -E "^(SRAM fault|bist: done)" $(CHECKS)/bist/$$name.log; \
+	  [ $$status -eq 0 ] && grep -q "BIST NETLIST PASS" $(CHECKS)/bist/$$name.log || \
+	  { tail -n 20 $(CHECKS)/bist/$$name.log; echo "bist-netlist: $$name failed"; exit 1; }; \
+	done
+	@echo "bist-netlist: passed"
+
+# Insertion delay and skew of each tree, and the host link's port registers, at both corners
+clock-tree:
+	@mkdir -p $(CHECKS)/clock
+	@failed=""; \
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+	   openroad -no_init -exit checks/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep -q "^Clock trees" $(CHECKS)/clock/$$corner.log || tail -n 5 $(CHECKS)/clock/$$corner.log; \
+	  sed -n '/^Clock trees/,$$p' $(CHECKS)/clock/$$corner.log; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock-tree: failed at$$failed"; exit 1; }
+
+# Supply current density from the sign-off run's drop analysis
+em:
+	@mkdir -p $(CHECKS)
+	@python3 checks/em.py --ir $(SIGNOFF_OUT)/ir --def $(CHECK_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	 --cell-lef $(CELL_LEFS) --config signoff/$(DESIGN_TOP).toml --report $(SIGNOFF_OUT)/report.json \
+	 > $(CHECKS)/em.log 2>&1; status=$$?; cat $(CHECKS)/em.log; exit $$status

@@ -4,10 +4,14 @@ source [file join [file dirname [info script]] functional.sdc]
 # Forwarded clock before the tree
 # Until the clock tree is built the clocks are ideal, and code_clk would leave out the delay of its own output pad
 # into the board's load. We give it the slow corner's pad delay as latency for setup, and leave hold at the code
-# port to the repair after the tree, because one ideal latency cannot stand for both corners.
+# port to the flow after the tree, because one ideal latency cannot stand for both corners.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency 4.5 [get_clocks code_clk]
     set_false_path -hold -to $host_outputs
+} else {
+    # A session that read these constraints before the tree reads them again after it, and drops both.
+    unset_clock_latency [get_clocks code_clk]
+    unset_path_exceptions -hold -to $host_outputs
 }
 
 # Test pins
@@ -20,8 +24,11 @@ set_input_delay -clock hst_clk -max 3.0 [get_ports {scan_in[2]}]
 set_input_delay -clock hst_clk -min 0.0 [get_ports {scan_in[2]}]
 
 # test_mode changes only under rst_n, and scan_en only between shift and capture at the tester's pace, so
-# neither needs a hold check against the clock trees' insertion delay.
+# neither needs a hold check against the clock trees' insertion delay. Their setup gets three core cycles, still
+# less than the shift mode leaves (40 ns period, 12 ns input delay). One cycle is more than the scan enable's
+# buffer chains across the core to its 11,000 loads can meet, and no sign-off mode times them at that period.
 set_false_path -hold -from [get_ports {test_mode[*] scan_en}]
+set_multicycle_path 3 -setup -from [get_ports {test_mode[*] scan_en}]
 
 # Scan outputs
 # The tester strobes scan_out only during shift and reads the BIST status once done is high, so these outputs get a

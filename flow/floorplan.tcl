@@ -142,7 +142,8 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 # Channel height from the nets that the pair's four macros put on it
 # We count every net as one horizontal track on Metal3 or Metal5 (pitch 0.42 um), of which a share is left to
-# these nets. Tie nets stay local and are not counted.
+# these nets. Tie nets stay local and are not counted. Each read data net counts twice, because the word that
+# its capture flop registers leaves the channel east as a net of its own.
 set channel 0.0
 foreach component {0 1 2} {
     set nets {}
@@ -156,6 +157,7 @@ foreach component {0 1 2} {
                     if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { set constant 1 }
                 }
                 if {!$constant} { dict set nets [$net getName] 1 }
+                if {[string match A_DOUT* [[$iterm getMTerm] getName]]} { dict set nets "[$net getName] registered" 1 }
             }
         }
     }
@@ -200,6 +202,15 @@ set stack_high [expr {$stack_low + 3 * $pair + 2 * $gap}]
 set blockage [odb::dbBlockage_create $block [expr {round(([lindex $column_x 0] + $ram_width) * $dbu)}] [expr {round($stack_low * $dbu)}] \
                   [expr {round([lindex $column_x 1] * $dbu)}] [expr {round($stack_high * $dbu)}]]
 $blockage setSoft
+
+# The gaps between the row pairs face no macro pins. Logic placed there wires across the macro rows, where only
+# TopMetal1 and the column gap run upright, so they carry wires alone.
+set array_low [expr {round(([lindex $column_x 0] - $halo_x) * $dbu)}]
+set array_high [expr {round(([lindex $column_x 1] + $ram_width + $halo_x) * $dbu)}]
+foreach component {0 1} {
+    set gap_low [expr {$core_y + $gap + $component * ($pair + $gap) + $pair}]
+    odb::dbBlockage_create $block $array_low [expr {round($gap_low * $dbu)}] $array_high [expr {round(($gap_low + $gap) * $dbu)}]
+}
 
 # Scan flops, before the power grid
 scan_swap

@@ -6,8 +6,153 @@ set reports $build/place/reports
 file mkdir $reports
 run_hook place
 
+# Locked cells at macro pins and pads
+# Each cell goes to the free place nearest a point, in rows within 40 um of it (or 160 or 640 um where a macro
+# covers the point), and is locked there before the placer starts. Taken spans are kept by row.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::rows [lmap row [$block getRows] { list $row [$row getBBox] }]
+set ::taken [dict create]
+proc place_locked {inst x y {range 40}} {
+    set width [[$inst getMaster] getWidth]
+    set wanted [expr {$x - $width / 2}]
+    set reach [expr {$range * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best {}
+    foreach item $::rows {
+        lassign $item row box
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance > $reach || [$box xMax] < $wanted - $reach || [$box xMin] > $wanted + $reach} continue
+        set pitch [$row getSpacing]
+        set near [lmap span [expr {[dict exists $::taken $row] ? [dict get $::taken $row] : {}}] {
+            expr {abs([lindex $span 0] - $wanted) < 2 * $reach ? $span : [continue]}
+        }]
+        set wanted_x [expr {min(max($wanted, [$box xMin]), [$box xMax] - $width)}]
+        set tries [list [expr {$wanted_x - ($wanted_x - [$box xMin]) % $pitch}]]
+        foreach span $near {
+            set right [lindex $span 1]
+            lappend tries [expr {$right + ($pitch - ($right - [$box xMin]) % $pitch) % $pitch}]
+            set left [expr {[lindex $span 0] - $width}]
+            lappend tries [expr {$left - ($left - [$box xMin]) % $pitch}]
+        }
+        foreach position $tries {
+            if {$position < [$box xMin] || $position + $width > [$box xMax]} continue
+            set free 1
+            foreach span $near {
+                if {$position < [lindex $span 1] && [lindex $span 0] < $position + $width} { set free 0; break }
+            }
+            if {!$free} continue
+            set cost [expr {abs($position - $wanted) + $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $position] }
+        }
+    }
+    if {$best eq ""} {
+        if {$range < 640} { return [place_locked $inst $x $y [expr {4 * $range}]] }
+        error "place: no free row near [$inst getName]"
+    }
+    lassign $best cost row position
+    dict lappend ::taken $row [list $position [expr {$position + $width}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $position [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus LOCKED
+    return $cost
+}
+
+# Read capture registers at the SRAM pins
+# An SRAM's read data leave about 6.8 ns into the 8.33 ns cycle, so each wrapper's capture flop is set beside
+# its own A_DOUT pin. The flops are found as the D pins on each A_DOUT net.
+set farthest 0
+set ::capture_flops {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni [list $::env(COEFFICIENT_RAM) $::env(QMAP_RAM)]} continue
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                lappend flops [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [$load getInst]]
+            }
+        }
+    }
+    if {[llength $flops] != 64} { error "place: [$macro getName] has [llength $flops] read capture flops, not 64" }
+    foreach flop [lsort -integer -index 0 $flops] {
+        lassign $flop x y inst
+        set farthest [expr {max($farthest, [place_locked $inst $x $y])}]
+        lappend ::capture_flops $inst
+    }
+}
+puts [format "place: %d read capture flops beside their SRAM pins, the farthest %.1f um away" \
+          [llength $::capture_flops] [expr {$farthest / double($dbu)}]]
+
+# Host link registers at their pads
+# The link leaves 3.5 ns inside the die, so the flop that a host-link pad reads or drives directly is set at
+# the core edge in front of that pad.
+set core [$block getCoreArea]
+set farthest 0
+set port_flops 0
+foreach bterm [$block getBTerms] {
+    if {![regexp $::env(HOST_LINK_PORTS) [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set pad [$iterm getInst]
+        if {![[$pad getMaster] isPad]} continue
+        set inner [$pad findITerm [expr {[$bterm getIoType] eq "INPUT" ? "p2c" : "c2p"}]]
+        set flop {}
+        foreach other [[$inner getNet] getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $pad && [string match sg13g2_*df* [[$inst getMaster] getName]] && [[$other getMTerm] getName] in {D Q}} { set flop $inst }
+        }
+        if {$flop eq ""} { error "place: no flop on the pad pin of [$bterm getName]" }
+        set box [$pad getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set farthest [expr {max($farthest, [place_locked $flop $x $y])}]
+        incr port_flops
+    }
+}
+puts [format "place: %d host link registers at their pads, the farthest %.1f um from the core edge before its pad" \
+          $port_flops [expr {$farthest / double($dbu)}]]
+
+# Read mux in the east band
+# The two twelve-way muxes behind the capture flops take 768 inputs from all three channels. Left to itself,
+# the placer puts them at the centre of those inputs, between the columns, and the middle channel and the gap
+# between the columns then overflow. A region along the east edge of the array, from the lowest channel to
+# the highest, holds the muxes, their registers and their select registers, so that read data leave each
+# channel east and turn in the east band, beside the quantizer and coder. The placer keeps other cells out
+# of a region, so its width is set from the mux's own area.
+set mux_registers [get_cells $::env(READ_MUX_REGISTERS)]
+set mux_cells {}
+foreach cell [get_fanin -to [get_pins -of_objects $mux_registers -filter "direction == input"] -only_cells] {
+    if {[get_full_name $cell] eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    lappend mux_cells $inst
+}
+set mux_area 0.0
+foreach inst $mux_cells {
+    set mux_area [expr {$mux_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+}
+set east 0
+set bottoms {}
+set tops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(COEFFICIENT_RAM)} continue
+    set box [$inst getBBox]
+    set east [expr {max($east, [$box xMax])}]
+    if {[$inst getOrient] eq "MX"} { lappend bottoms [$box yMax] } else { lappend tops [$box yMin] }
+}
+set channel_bottom [tcl::mathfunc::min {*}$bottoms]
+set channel_top [tcl::mathfunc::max {*}$tops]
+set left [expr {$east + round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set width [expr {round($mux_area / $::env(READ_MUX_DENSITY) / ($channel_top - $channel_bottom))}]
+set region [odb::dbRegion_create $block read_mux]
+odb::dbBox_create $region $left $channel_bottom [expr {$left + $width}] $channel_top
+set group [odb::dbGroup_create $region read_mux]
+foreach inst $mux_cells { $group addInst $inst }
+puts [format "place: %d cells of the read mux in a strip %.0f um wide" [llength $mux_cells] [expr {$width / double($dbu)}]]
+
 # First placement, then the chains by location
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 scan_stitch
 global_connect
 
@@ -23,7 +168,66 @@ if {[llength $untimed]} {
     error "place: the constraints leave endpoints untimed: [lrange $untimed 0 9]"
 }
 
-global_placement -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -incremental {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Write packing into its own channel
+# The logic that drives one channel's macro inputs alone, back to registers or to logic that other channels
+# share, belongs in that channel. The placer leaves part of it in the middle channel, at the centre of the
+# shared write buses, and wires from there cross the macro rows around the macros. Each such cell outside its
+# channel goes to the nearest point inside it before legalization.
+set channel_bottoms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(COEFFICIENT_RAM) && [$inst getOrient] eq "MX"} {
+        lappend channel_bottoms [[$inst getBBox] yMax]
+    }
+}
+set owners [dict create]
+set channel_boxes {}
+foreach bottom [lsort -integer -unique $channel_bottoms] {
+    set inputs {}
+    set west {}
+    set east {}
+    set ceiling {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(COEFFICIENT_RAM)} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0" && [$box yMin] > $bottom && ($ceiling eq "" || [$box yMin] < $ceiling)} { set ceiling [$box yMin] }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(COEFFICIENT_RAM)} continue
+        set box [$inst getBBox]
+        if {[$box yMax] != $bottom && [$box yMin] != $ceiling} continue
+        lappend west [$box xMin]
+        lappend east [$box xMax]
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+            if {![string match *CLK [get_property $pin lib_pin_name]]} { lappend inputs $pin }
+        }
+    }
+    set index [llength $channel_boxes]
+    lappend channel_boxes [list [tcl::mathfunc::min {*}$west] $bottom [tcl::mathfunc::max {*}$east] $ceiling]
+    foreach cell [get_fanin -to $inputs -only_cells] {
+        if {[get_full_name $cell] eq ""} continue
+        dict lappend owners [get_full_name $cell] $index
+    }
+}
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set margin [expr {round(($halo_y + 4) * $dbu)}]
+set pulled 0
+dict for {name channels} $owners {
+    if {[llength [lsort -unique $channels]] != 1} continue
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$master isBlock] || [$master isPad] || [regexp {df|dl|slgcp} [$master getName]]} continue
+    lassign [lindex $channel_boxes [lindex $channels 0]] xl yl xh yh
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, $xl), $xh - [$master getWidth])}]
+    set inside_y [expr {min(max($y, $yl + $margin), $yh - $margin - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr pulled
+    }
+}
+puts "place: $pulled cells of the write packing pulled into their own channel"
 
 # Electrical repair, with the scan enable tree
 estimate_parasitics -placement
@@ -57,6 +261,9 @@ foreach clock {clk hst_clk code_clk ring_clk} {
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
     puts $summary "hold_wns_fast $clock $slack"
 }
+set capture_pins [concat {*}[lmap inst $::capture_flops { get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == D" }]]
+set paths [find_timing_paths -path_delay max -corner slow -to $capture_pins -group_path_count 1 -sort_by_slack]
+puts $summary "setup_wns_slow sram_read [get_property [lindex $paths 0] slack]"
 puts $summary "setup_wns_slow all [worst_slack -max -corner slow]"
 puts $summary "hold_wns_fast all [worst_slack -min -corner fast]"
 puts $summary "setup_tns_slow [total_negative_slack -max -corner slow]"

@@ -77,6 +77,8 @@ proc scan_order {flops} {
     set taken {}
     foreach inst $ordered {
         if {[dict exists $taken [$inst getName]]} continue
+        set first [string map {sync_stage2 sync_stage1} [$inst getName]]
+        if {$first ne [$inst getName] && [dict exists $by_name $first]} { set inst [dict get $by_name $first] }
         lappend result $inst
         dict set taken [$inst getName] 1
         set second [string map {sync_stage1 sync_stage2} [$inst getName]]

@@ -32,9 +32,9 @@ setting IO_SOUTH_GROUPS {{22 0.0 1.0 0}}
 setting COEFFICIENT_RAM RM_IHPSG13_1P_512x64_c2_bm_bist
 setting QMAP_RAM RM_IHPSG13_1P_64x64_c2_bm_bist
 setting MACRO_PLACE_HALO {10 10}
-setting MACRO_COLUMN_GAP 40
+setting MACRO_COLUMN_GAP 140
 setting MACRO_CHANNEL_MIN 60
-setting MACRO_CHANNEL_TRACK_SHARE 0.6
+setting MACRO_CHANNEL_TRACK_SHARE 0.65
 setting SOUTH_BAND 0.45
 setting MANUFACTURING_GRID 0.005
 
@@ -54,13 +54,46 @@ setting PDN_MACRO_PITCH 20.0
 
 # Placement
 setting PLACE_DENSITY 0.60
+setting GPL_TIMING_DRIVEN 0
+setting READ_MUX_DENSITY 0.5
+setting HOST_LINK_PORTS {^(hst_data|hst_valid|hst_sos|code_credit|hst_credit|code_data|code_inv|code_valid|code_eos)(\[[0-9]+\])?$}
+setting READ_MUX_REGISTERS {u_core.u_cbuf.q_rdata* u_core.u_cbuf.c_rdata* u_core.u_cbuf.q_source_capture* u_core.u_cbuf.c_source_capture*}
 setting HOLD_SLACK_MARGIN 0.1
 setting SETUP_SLACK_MARGIN 0.0
 setting TNS_END_PERCENT 100
 
 # Clock tree
 setting CTS_CLUSTER_SIZE 8
-setting CTS_BUF_DISTANCE 100
-setting CTS_CLUSTER_DIAMETER 60
+setting CTS_CLUSTER_DIAMETER 150
 setting CTS_MAX_SKEW 0.25
 setting CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+setting CODE_PORT_OUTPUTS {^(code_data|code_inv|code_valid|code_eos)(\[[0-9]+\])?$}
+setting CODE_PORT_DELAY_CELLS {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+setting CODE_PORT_HOLD_TARGET 0.12
+setting CODE_PORT_HOLD_SPAN 0.08
+
+# Routing
+# Global routing counts every free track. With a share kept back on Metal2 and Metal3 it left a few gcells over
+# capacity in the middle channel, under the rail vias of the TopMetal1 straps, which detailed routing cleared.
+setting GRT_LAYER_ADJUSTMENTS {Metal2-TopMetal2 0.0}
+setting ANTENNA_CELL sg13g2_antennanp
+setting ANTENNA_MARGIN 10
+# Slew and load limits are repaired with room for sign-off's maximum-RC extraction.
+setting REPAIR_SLEW_MARGIN 20
+setting REPAIR_CAP_MARGIN 20
+
+# ECO
+setting RC_CORNER_FACTORS {slow 1.11 fast 0.89}
+# The routed repair extracts on the nominal rules, so its setup margin covers the step to the maximum-RC corner
+# (about 0.2 ns on the quantizer's latest path). Steps that read the corner files keep a small margin.
+setting ECO_SETUP_MARGIN 0.25
+setting ECO_SKEW_MARGIN 0.05
+setting ECO_LIMIT_MARGIN 5
+setting ECO_PIN_BUFFER sg13g2_buf_2
+setting ECO_HOLD_MARGIN 0.03
+setting ECO_SKEW_CELL sg13g2_buf_2
+setting ECO_SKEW_BUFFERS 3
+
+# Fill
+# Plain fill cells only, because the kit's decap cells break Metal1 spacing (M1.b).
+setting FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -18,14 +18,22 @@ read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
 foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
 
+# Cut resistances of the technology LEF (20 ohm on Via1 to Via4), before the platform's RC settings replace them
+set cut_ohms [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} { dict set cut_ohms [$layer getName] [$layer getResistance] }
+}
+
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]]
 foreach macro $::env(MACROS) {
-    read_liberty -corner slow $platform/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $platform/lib/${macro}_fast_1p32V_m55C.lib
+    dict lappend libraries slow $platform/lib/${macro}_slow_1p08V_125C.lib
+    dict lappend libraries fast $platform/lib/${macro}_fast_1p32V_m55C.lib
+}
+dict for {corner files} $libraries {
+    foreach file $files { read_liberty -corner $corner $file }
 }
 
 # Design, from the netlist or from the stage before
@@ -37,17 +45,48 @@ proc load_design {from} {
         read_db $::build/$from/$::top.odb
     }
     # A constraint that names nothing stops the stage.
+    set_mode func
     with_output_to_variable messages { read_sdc $::env(SDC_FILE) }
     puts -nonewline $messages
     if {[regexp -line {^.*not found.*$} $messages unmatched]} { error "setup: $unmatched" }
     source $::env(SETRC_FILE)
+    estimate_cuts
     set_dont_use $::env(DONT_USE_CELLS)
     if {$from ne "netlist"} {
         set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     }
 }
 
+# The platform's RC settings give every cut 2 ohm, and write that into the technology, where extraction reads
+# it too. Estimates and extraction take the technology LEF's values instead, as sign-off does, because the
+# tenfold difference cost about 0.3 ns on paths with many vias.
+proc estimate_cuts {} {
+    dict for {layer ohms} $::cut_ohms { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+}
+proc technology_cuts {} {
+    dict for {layer ohms} $::cut_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+
+# Extracted wires, read back for timing
+# The rules hold one model, so each corner reads a copy of the file whose capacitance unit carries that corner's
+# factor, as sign-off's maximum- and minimum-RC corners lie about 11% either side of the nominal rules.
+proc extract_wires {spef} {
+    technology_cuts
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    estimate_cuts
+    write_spef $spef
+    set text [read [open $spef]]
+    foreach {corner factor} $::env(RC_CORNER_FACTORS) {
+        set copy [file rootname $spef]_$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
+        close $file
+        read_spef -corner $corner $copy
+    }
+}
+
 proc save_stage {stage args} {
+    technology_cuts
     file mkdir $::build/$stage
     write_db $::build/$stage/$::top.odb
     if {"def" in $args} { write_def $::build/$stage/$::top.def }
@@ -85,4 +124,70 @@ proc report_hold_cells {before summary} {
     }
     puts $summary "hold_cells $hold_cells"
     puts $summary "hold_cells_at_sram_inputs $at_srams"
+}
+
+# Worst slack of each clock, setup at the slow corner and hold at the fast one
+proc timing_summary {summary} {
+    foreach clock {clk hst_clk code_clk ring_clk} {
+        foreach {kind delay corner} {setup max slow hold min fast} {
+            set paths [find_timing_paths -path_delay $delay -corner $corner -to [get_clocks $clock] -group_path_count 1 -sort_by_slack]
+            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+            puts $summary "${kind}_wns_$corner $clock $slack"
+        }
+    }
+    puts $summary "setup_tns_slow [total_negative_slack -max -corner slow]"
+    puts $summary "hold_tns_fast [total_negative_slack -min -corner fast]"
+}
+
+# Output ports of the host link, whose hold the clock tree stage sets by hand and the repairs leave alone
+proc host_outputs {} {
+    get_ports -quiet [lmap bterm [[ord::get_db_block] getBTerms] {
+        expr {[regexp $::env(HOST_LINK_PORTS) [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" ? [$bterm getName] : [continue]}
+    }]
+}
+
+# Global route, with the overflow that it ends with
+proc route_globally {report} {
+    with_output_to_variable log { global_route -allow_congestion -verbose -congestion_report_file $report }
+    puts -nonewline $log
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+        error "global route: no congestion table in its report"
+    }
+    return $overflow
+}
+
+# Markers that the router's own checker finds on the routed design
+proc router_violations {report} {
+    with_output_to_variable log { detailed_route -check_only -output_drc $report }
+    puts -nonewline $log
+    set count 0
+    foreach {- number} [regexp -all -inline -line {Number of violations = (\d+)} $log] { set count $number }
+    return $count
+}
+
+# Scan shift as a second mode, with its own scenes at both corners
+# The tester clocks every pad in phase in shift, so paths that cross between clocks have hold checks there,
+# which the functional constraints leave out. Repairs then see both modes.
+proc read_shift_mode {} {
+    set_mode shift
+    read_sdc $::env(SHIFT_SDC_FILE)
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty [dict get $::libraries $corner]
+    }
+    set_mode func
+    lappend ::modes shift
+}
+set modes func
+
+# Keeps the repairs off the hold of the host link's outputs in every mode, or hands it back
+proc hold_host_outputs {state} {
+    foreach mode $::modes {
+        set_mode $mode
+        if {$state eq "kept"} {
+            set_false_path -hold -to [host_outputs]
+        } else {
+            unset_path_exceptions -hold -to [host_outputs]
+        }
+    }
+    set_mode func
 }

@@ -41,6 +41,6 @@ if [ $status != 0 ]; then
     exit $status
 fi
 for file in $outputs; do
-    if [ ! -f "$file" ]; then echo "$name: $file was not written" >&2; exit 1; fi
+    if [ ! -f "$file" ] || [ "$(stat -c %Y "$file")" -lt "$start" ]; then echo "$name: $file was not written" >&2; exit 1; fi
 done
 echo "$digest" > "$stamp"
