@@ -43,8 +43,8 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # Where each core supply pad meets its ring segment, as the grid stage writes them
-sources.VDD = [["TopMetal1", 2695.12, 1433.00], ["TopMetal2", 809.00, 2694.46], ["TopMetal2", 1963.00, 2694.46], ["TopMetal2", 1026.00, 333.32], ["TopMetal2", 2113.00, 333.32], ["TopMetal1", 334.16, 1366.00]]
-sources.VSS = [["TopMetal1", 2682.12, 1351.00], ["TopMetal2", 700.00, 2681.46], ["TopMetal2", 2262.00, 2681.46], ["TopMetal2", 918.00, 346.32], ["TopMetal2", 2221.00, 346.32], ["TopMetal1", 347.16, 1266.00]]
+sources.VDD = [["TopMetal1", 2697.04, 1435.00], ["TopMetal2", 809.00, 2698.24], ["TopMetal2", 1965.00, 2698.24], ["TopMetal2", 1027.00, 333.32], ["TopMetal2", 2115.00, 333.32], ["TopMetal1", 335.60, 1367.00]]
+sources.VSS = [["TopMetal1", 2684.04, 1353.00], ["TopMetal2", 701.00, 2685.24], ["TopMetal2", 2264.00, 2685.24], ["TopMetal2", 918.00, 346.32], ["TopMetal2", 2224.00, 346.32], ["TopMetal1", 348.60, 1267.00]]
 
 # Scan, added by the layout flow
 
@@ -75,139 +75,56 @@ reason = "the board's 10 pF lies beyond the output pad's Liberty limit of about 
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
-# Pad ring cells, with the views the layout was made with
+# Corner and filler cells of the pad ring, with the views the layout was made with
 
 [[macro]]
 name = "sg13g2_Corner"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler200"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler400"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler1000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler2000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler4000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler10000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
-[[macro]]
-name = "sg13g2_IOPadIn"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+# Pad cells' timing views beside the kit's standard cells
 
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
-[[macro]]
-name = "sg13g2_IOPadOut4mA"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-# Clock-domain crossings
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_code_fifo.rptr_gray", "u_core.u_code_fifo.wptr_gray", "u_core.u_pix_fifo.rptr_gray",
-        "u_core.u_pix_fifo.wptr_gray", "u_core.u_ctx.strips_sent_gray", "u_core.u_ctx.first_discarded",
-        "u_core.u_hrx.overrun", "u_core.u_mbist.fail", "u_core.u_tac.bist_done", "u_core.u_rc.cfg_ack",
-        "u_core.u_rc.cfg_valid", "u_core.u_ring.cfg_req"]
-reason = "FIFO pointers and the sent-strip count move in Gray code; first_discarded changes only while hst_rst_n is low and is read afterwards; the rest are single flags from flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_pix_fifo.g_entry[*].word", "u_core.u_code_fifo.g_entry[*].word"]
-reason = "FIFO words are read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_ring.pending"]
-to = ["u_core.u_rc.current"]
-reason = "the pending copy is loaded a ring cycle before cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it on its synchronized cfg_req"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core.u_rst.u_ring_core_sync.sync_stage1"]
-reason = "rst_n reaches the ring clock as a synchronized clear of the pending copy"
-
-[[crossing]]
-scheme = "reset"
-from = ["hst_rst_n"]
-to = ["u_core.u_rst.u_hst_level_sync.sync_stage1"]
-reason = "hst_rst_n reaches the core clock as a synchronized flush"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hst_rst_n", "ring_rst_n"]
-reason = "each reset asserts asynchronously through the scan-bypass AND-OR gate in front of its domain and is released through that domain's synchronizer; the gate stays glitch-free when test_mode changes"
-
-# The kit's extra DRC rules run on one core for over an hour at this size; a release leaves them out too
-
-[decks]
-extra_rules = false
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
