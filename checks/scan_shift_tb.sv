@@ -1,0 +1,327 @@
+// Scan shift, capture and unload through every chain of the chip's netlist
+
+module scan_shift_tb;
+
+  localparam int      CHAINS  = 3;
+  localparam int      MARGIN  = 16;
+  localparam realtime PERIOD  = 40ns;
+
+  logic [23:0] hst_data;
+  logic        hst_clk;
+  logic        hst_valid;
+  logic        hst_sos;
+  logic        hst_rst_n;
+  logic        hst_credit;
+  logic [7:0]  code_data;
+  logic        code_inv;
+  logic        code_clk;
+  logic        code_valid;
+  logic        code_eos;
+  logic        code_credit;
+  logic        ring_rst_n;
+  logic        ring_clk;
+  logic        ring_ld;
+  logic        ring_si;
+  logic        ring_so;
+  logic [1:0]  test_mode;
+  logic        scan_en;
+  logic        clk;
+  logic        rst_n;
+  logic [2:0]  scan_in;
+  logic [2:0]  scan_out;
+
+  pherkad_jxr dut (
+    .hst_data   (hst_data),
+    .hst_clk    (hst_clk),
+    .hst_valid  (hst_valid),
+    .hst_sos    (hst_sos),
+    .hst_rst_n  (hst_rst_n),
+    .hst_credit (hst_credit),
+    .code_data  (code_data),
+    .code_inv   (code_inv),
+    .code_clk   (code_clk),
+    .code_valid (code_valid),
+    .code_eos   (code_eos),
+    .code_credit(code_credit),
+    .ring_rst_n (ring_rst_n),
+    .ring_clk   (ring_clk),
+    .ring_ld    (ring_ld),
+    .ring_si    (ring_si),
+    .ring_so    (ring_so),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  scan_chain_taps taps ();
+
+  int length [CHAINS];
+  int report [CHAINS];
+  bit end_inverted [CHAINS];
+  int longest;
+  int errors;
+
+  bit   [2:0] sent [$];
+  logic [2:0] seen [$];
+
+  function automatic bit inverted_at(int chain, int position);
+    case (chain)
+      0: return taps.INVERTED_0[position];
+      1: return taps.INVERTED_1[position];
+      default: return taps.INVERTED_2[position];
+    endcase
+  endfunction
+
+  function automatic logic tap(int chain, int position, int which);
+    case ({chain[1:0], which[1:0]})
+      4'b00_00: return taps.q_0[position];
+      4'b00_01: return taps.d_0[position];
+      4'b00_10: return taps.clock_0[position];
+      4'b01_00: return taps.q_1[position];
+      4'b01_01: return taps.d_1[position];
+      4'b01_10: return taps.clock_1[position];
+      4'b10_00: return taps.q_2[position];
+      4'b10_01: return taps.d_2[position];
+      default: return taps.clock_2[position];
+    endcase
+  endfunction
+
+  task automatic complain(string text);
+    errors++;
+    if (errors <= 20) $error("%s", text);
+  endtask
+
+  // One shift clock on all three clocks in phase. scan_out is read before the rising edge, so it shows the
+  // state that the previous edge left.
+  task automatic cycle(input bit [2:0] data);
+    #(PERIOD / 4);
+    scan_in = data;
+    seen.push_back(scan_out);
+    sent.push_back(data);
+    #(PERIOD / 4);
+    clk = 1'b1;
+    hst_clk = 1'b1;
+    ring_clk = 1'b1;
+    #(PERIOD / 2);
+    clk = 1'b0;
+    hst_clk = 1'b0;
+    ring_clk = 1'b0;
+  endtask
+
+  task automatic shift_level(bit level, int cycles);
+    repeat (cycles) cycle({CHAINS{level}});
+  endtask
+
+  // Chain length from the first one of the flush that comes out
+  task automatic find_lengths(int start);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int found;
+      found = -1;
+      for (int k = start; k < seen.size(); k++) begin
+        if (seen[k][chain] === (1'b1 ^ end_inverted[chain])) begin
+          found = k - start;
+          break;
+        end
+      end
+      $display("chain %0d: %0d flops found by the flush, the layout's scan report gives %0d, the trace %0d", chain,
+               found, report[chain], length[chain]);
+      if (found != report[chain]) complain($sformatf("chain %0d is %0d long, not %0d", chain, found, report[chain]));
+    end
+  endtask
+
+  // Every bit that left each chain against the bit sent a chain length before it
+  task automatic check_stream(string phase, int from, int to);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int wrong;
+      wrong = 0;
+      for (int k = from + length[chain]; k < to; k++) begin
+        if (seen[k][chain] !== (sent[k - length[chain]][chain] ^ end_inverted[chain])) begin
+          wrong++;
+          complain($sformatf("%s, chain %0d, cycle %0d: scan_out %b, sent %b", phase, chain, k - from,
+                             seen[k][chain], sent[k - length[chain]][chain]));
+        end
+      end
+      $display("chain %0d: %s, %0d bits out, %0d wrong", chain, phase, to - from - length[chain], wrong);
+    end
+  endtask
+
+  // Accesses next to a change of BIST_EN, which the macros' datasheet forbids
+  int          bist_rule_breaks;
+  logic [31:0] last_bist_en;
+  logic [31:0] last_enabled;
+
+  initial bist_rule_breaks = 0;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < taps.MACROS; i++) begin
+      if (taps.macro_bist_en[i] !== last_bist_en[i] && (last_enabled[i] !== 1'b0 || taps.macro_enabled[i] !== 1'b0))
+        bist_rule_breaks++;
+    end
+    last_bist_en = taps.macro_bist_en;
+    last_enabled = taps.macro_enabled;
+  end
+
+  logic loaded   [CHAINS][$];
+  logic data     [CHAINS][$];
+  logic clocked  [CHAINS][$];
+  logic captured [CHAINS][$];
+
+  initial begin
+    bit [31:0] seed [CHAINS];
+    int        flush_start;
+    int        unload_start;
+
+    errors = 0;
+    length = '{taps.LENGTH_0, taps.LENGTH_1, taps.LENGTH_2};
+    report = '{taps.REPORT_0, taps.REPORT_1, taps.REPORT_2};
+    end_inverted = '{taps.END_INVERTED_0, taps.END_INVERTED_1, taps.END_INVERTED_2};
+    longest = 0;
+    foreach (length[chain]) longest = length[chain] > longest ? length[chain] : longest;
+    seed = '{32'h1357_9bdf, 32'h2468_ace1, 32'hdead_beef};
+
+    fork
+      begin
+        #(PERIOD * (8 * longest + 1000));
+        $fatal(1, "watchdog: the scan run did not end");
+      end
+    join_none
+
+    // Scan mode, resets released at their pins
+    test_mode   = 2'b01;
+    scan_en     = 1'b1;
+    rst_n       = 1'b1;
+    hst_rst_n   = 1'b1;
+    ring_rst_n  = 1'b1;
+    clk         = 1'b0;
+    hst_clk     = 1'b0;
+    ring_clk    = 1'b0;
+    scan_in     = '0;
+    hst_data    = '0;
+    hst_valid   = 1'b0;
+    hst_sos     = 1'b0;
+    code_credit = 1'b0;
+    ring_ld     = 1'b0;
+    ring_si     = 1'b0;
+
+    // Flush: zeros, then runs of ones and zeros
+    shift_level(1'b0, longest + MARGIN);
+    flush_start = seen.size();
+    shift_level(1'b1, longest + MARGIN);
+    shift_level(1'b0, longest + MARGIN);
+    find_lengths(flush_start);
+
+    // A different pseudo-random pattern in each chain, long enough to come out whole and then fill the chain
+    repeat (2 * (longest + MARGIN)) begin
+      bit [2:0] bits;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        seed[chain] ^= seed[chain] << 13;
+        seed[chain] ^= seed[chain] >> 17;
+        seed[chain] ^= seed[chain] << 5;
+        bits[chain] = seed[chain][0];
+      end
+      cycle(bits);
+    end
+    check_stream("flush and pattern", flush_start, seen.size());
+
+    // The loaded state, flop by flop
+    #(PERIOD / 4);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int wrong;
+      wrong = 0;
+      for (int position = 0; position < length[chain]; position++) begin
+        logic expect_bit;
+        expect_bit = sent[sent.size() - 1 - position][chain] ^ inverted_at(chain, position);
+        loaded[chain].push_back(tap(chain, position, 0));
+        if (loaded[chain][position] !== expect_bit) begin
+          wrong++;
+          complain($sformatf("load, chain %0d, flop %0d holds %b, not %b", chain, position, loaded[chain][position],
+                             expect_bit));
+        end
+      end
+      $display("chain %0d: load, %0d flops hold their pattern bit, %0d wrong", chain, length[chain] - wrong, wrong);
+    end
+
+    // Capture: scan_en low, one edge on every clock, and each flop must take its D pin where its clock pulsed
+    scan_en = 1'b0;
+    #(PERIOD / 4);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < length[chain]; position++) data[chain].push_back(tap(chain, position, 1));
+    end
+    clk = 1'b1;
+    hst_clk = 1'b1;
+    ring_clk = 1'b1;
+    #(PERIOD / 4);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < length[chain]; position++) clocked[chain].push_back(tap(chain, position, 2));
+    end
+    #(PERIOD / 4);
+    clk = 1'b0;
+    hst_clk = 1'b0;
+    ring_clk = 1'b0;
+    #(PERIOD / 8);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int pulsed;
+      int changed;
+      int unknown;
+      int wrong;
+      pulsed = 0;
+      changed = 0;
+      unknown = 0;
+      wrong = 0;
+      for (int position = 0; position < length[chain]; position++) begin
+        logic expect_bit;
+        captured[chain].push_back(tap(chain, position, 0));
+        expect_bit = clocked[chain][position] === 1'b1 ? data[chain][position] : loaded[chain][position];
+        if (clocked[chain][position] === 1'b1) pulsed++;
+        if (clocked[chain][position] !== 1'b1 && clocked[chain][position] !== 1'b0) unknown++;
+        if (captured[chain][position] !== loaded[chain][position]) changed++;
+        if (captured[chain][position] !== expect_bit) begin
+          wrong++;
+          complain($sformatf("capture, chain %0d, flop %0d took %b, not %b", chain, position, captured[chain][position],
+                             expect_bit));
+        end
+      end
+      $display("chain %0d: capture, %0d flops clocked, %0d changed, %0d clocks unknown, %0d wrong", chain, pulsed,
+               changed, unknown, wrong);
+      if (changed == 0) complain($sformatf("chain %0d: the capture changed no flop", chain));
+      if (unknown != 0) complain($sformatf("chain %0d: %0d flops saw an unknown clock", chain, unknown));
+    end
+    #(PERIOD / 8);
+    scan_en = 1'b1;
+
+    // Unload: the captured state leaves each chain last flop first
+    unload_start = seen.size();
+    shift_level(1'b0, longest + MARGIN);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int wrong;
+      int unknown;
+      wrong = 0;
+      unknown = 0;
+      for (int k = 0; k < length[chain]; k++) begin
+        int   position;
+        logic expect_bit;
+        position = length[chain] - 1 - k;
+        expect_bit = captured[chain][position] ^ inverted_at(chain, position) ^ end_inverted[chain];
+        if ($isunknown(expect_bit)) unknown++;
+        if (seen[unload_start + k][chain] !== expect_bit) begin
+          wrong++;
+          complain($sformatf("unload, chain %0d, flop %0d: scan_out %b, captured %b", chain, position,
+                             seen[unload_start + k][chain], expect_bit));
+        end
+      end
+      $display("chain %0d: unload, %0d bits out, %0d unknown in the capture, %0d wrong", chain, length[chain],
+               unknown, wrong);
+    end
+    check_stream("zeros after the unload", unload_start, seen.size());
+
+    $display("note: %0d macro clock edges broke the datasheet's BIST_EN rule, as the chains drive the macros' enables",
+             bist_rule_breaks);
+    if (errors == 0) $display("SCAN SHIFT PASS");
+    else $fatal(1, "SCAN SHIFT FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
