@@ -12,13 +12,27 @@ Run                 Commit  Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DR
 first-synthesis     a36fcc6 synthesis  -1.78 [1] -789 [1]  \-        \-       \-    3.968 mm2 with pads, 59,035 cells
 first-placement     93e78b3 placement  -0.114    -0.46     +0.093    \-       \-    core 2317 x 2317 um, 53% start, 58% placed
 first-clock-trees   93e78b3 clock tree -0.236    -1.04     +0.100    \-       \-    559 hold cells
+first-routed        6ebdbd2 GDS [2]    +0.107    0         +0.101    0        0     core 2319 um square, 59% utilization, 76,321 cells
+first-signoff       6ebdbd2 sign-off   -0.086    -0.133    +0.094    0        22    the layout of first-routed, judged whole
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
 fan-out alone.
+
+[2] The flow's own timing after routing. The sign-off run extracts the same
+layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
+sign-off deck's density markers; the router's checker found none.
 
 Records
 -------
 
 - First synthesis and the choice of LANES
 - First placement
+- First routed layout and whole sign-off run
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1aef82b, the last change to ``rtl/`` (a
+register for BIST done, called for by the crossing search). Later RTL changes
+need a reason from a report, a review finding or a failing test.
