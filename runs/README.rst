@@ -29,6 +29,7 @@ Records
 - First synthesis and the choice of LANES
 - First placement
 - First routed layout and whole sign-off run
+- Mutation check survivors
 
 RTL freeze
 ----------
