@@ -10,6 +10,25 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdDoO][0-
 DIRECTION = re.compile(r"^\s*(input|output|inout)\b([^;]*);", re.M)
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*[(;#]", re.M)
 SCAN_REPORT = re.compile(r"scan: chain (\d+) has (\d+) flops, from (\S+) to (\S+)")
+MACRO_PINS = ("A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN")
+
+# Registers that the capture read loads or unloads: the quantizer's port into the coefficient buffer, the
+# enables of the buffer's other ports, the BIST enable, and the read capture register of one coefficient RAM.
+# Bits 0 to 63 of queue_data are the head entry of the quantizer's write queue, which drives q_wdata.
+READ_RAM = "u_core.u_cbuf.u_bank[1].u_ram[3]"
+READ_SITES = (
+    ("Q_WE", "u_core.u_quant.q_we", 1),
+    ("Q_RE", "u_core.u_quant.q_re", 1),
+    ("Q_BANK", "u_core.u_quant.q_bank", 1),
+    ("Q_RAM", "u_core.u_quant.q_ram", 3),
+    ("Q_ADDR", "u_core.u_quant.q_addr", 9),
+    ("Q_WDATA", "u_core.u_quant.queue_data", 64),
+    ("P1H_WE", "u_core.u_pct.p1h_we", 1),
+    ("P1L_WE", "u_core.u_pct.u_dc.p1l_we", 1),
+    ("C_RE", "u_core.u_vlc.c_re", 1),
+    ("BIST_EN", "u_core.u_tac.bist_en", 1),
+    ("DOUT", READ_RAM + ".dout", 64),
+)
 
 
 def cell_outputs(model_files):
@@ -80,6 +99,11 @@ def read_report(paths):
 
 def sv_name(name):
     return name + " " if name.startswith("\\") else name
+
+
+def register_name(name):
+    """RTL name of a flop, without the escape and the cell suffix that synthesis adds."""
+    return re.sub(r"\$_\w+$", "", name.lstrip("\\"))
 
 
 def main():
@@ -256,6 +280,12 @@ def main():
         if index == 2 and clocks != ["hst_clk", "lockup(hst_clk)", "ring_clk"]:
             problems.append("chain 2: clocks %s, expected hst_clk, a lockup latch, ring_clk" % clocks)
 
+    # Chain and position of each flop by its RTL name
+    place = {}
+    for index, chain in enumerate(chains):
+        for position, (name, _) in enumerate(chain["flops"] if chain and "flops" in chain else []):
+            place[register_name(name)] = (index, position)
+
     # Taps for the testbench, position 0 next to scan_in
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "scan_chain_taps.sv"), "w") as taps:
@@ -278,13 +308,14 @@ def main():
                     taps.write("  assign %s_%d = 1'b0;\n" % (wire, index))
             taps.write("\n")
 
-        # Scan shift drives the macros' enables from the chains, so the SRAM model's BIST_EN rule, which is the
-        # functional operation's, is held off here and the testbench counts the breaks itself.
+        # A capture cycle can still change A_BIST_EN next to an access, so the SRAM model's BIST_EN rule, which
+        # is the functional operation's, is held off here and the testbench counts the breaks itself.
         macros = [name for master, name, pins in instances if master.startswith("RM_")]
         if len(macros) > 32:
             sys.exit("scan_chains: the testbench follows at most 32 macros")
         taps.write("  localparam int MACROS = %d;\n" % len(macros))
         taps.write("  wire [31:0] macro_bist_en;\n  wire [31:0] macro_enabled;\n")
+        taps.write("  wire [%d:0] macro_pins [32];\n" % (len(MACRO_PINS) - 1))
         if len(macros) < 32:
             taps.write("  assign macro_bist_en[31:%d] = '0;\n" % len(macros))
             taps.write("  assign macro_enabled[31:%d] = '0;\n" % len(macros))
@@ -292,7 +323,37 @@ def main():
             path = "%s.%s" % (args.tb_path, sv_name(name))
             taps.write("  assign macro_bist_en[%d] = %s.A_BIST_EN;\n" % (index, path))
             taps.write("  assign macro_enabled[%d] = %s.A_MEN | %s.A_BIST_MEN;\n" % (index, path, path))
+            pins = ", ".join("%s.%s" % (path, pin) for pin in reversed(MACRO_PINS))
+            taps.write("  assign macro_pins[%d] = {%s};\n" % (index, pins))
             taps.write("  initial force %s.u_array.edges = 0;\n" % path)
+        for index in range(len(macros), 32):
+            taps.write("  assign macro_pins[%d] = '0;\n" % index)
+
+        # Names for the testbench's messages
+        taps.write("\n  function automatic string macro_name(int index);\n    case (index)\n")
+        for index, name in enumerate(macros):
+            taps.write("      %d: return \"%s\";\n" % (index, name.lstrip("\\")))
+        taps.write("      default: return \"none\";\n    endcase\n  endfunction\n")
+        taps.write("\n  function automatic string macro_pin_name(int index);\n    case (index)\n")
+        for index, pin in enumerate(MACRO_PINS):
+            taps.write("      %d: return \"%s\";\n" % (index, pin))
+        taps.write("      default: return \"none\";\n    endcase\n  endfunction\n")
+
+        # Chain and position of every register bit of the capture read
+        bank, number = re.search(r"u_bank\[(\d+)\]\.u_ram\[(\d+)\]$", READ_RAM).groups()
+        taps.write("\n  localparam string READ_RAM = \"%s\";\n" % READ_RAM)
+        taps.write("  localparam int READ_BANK = %s;\n  localparam int READ_NUMBER = %s;\n" % (bank, number))
+        for key, base, width in READ_SITES:
+            names = [base] if width == 1 else ["%s[%d]" % (base, bit) for bit in range(width)]
+            found = [place.get(name) for name in names]
+            for name, site in zip(names, found):
+                if site is None:
+                    problems.append("capture read: no flop %s on a chain" % name)
+            found = [site or (0, 0) for site in found]
+            taps.write("  localparam int %s_CHAIN [%d] = '{%s};\n" % (key, width, ", ".join(str(c) for c, _ in found)))
+            taps.write("  localparam int %s_POSITION [%d] = '{%s};\n" % (key, width, ", ".join(str(p) for _, p in found)))
+        if READ_RAM + ".u_macro" not in [name.lstrip("\\") for name in macros]:
+            problems.append("capture read: no macro %s.u_macro" % READ_RAM)
         taps.write("\nendmodule\n")
     with open(os.path.join(args.out, "chains.txt"), "w") as listing:
         for index, chain in enumerate(chains):

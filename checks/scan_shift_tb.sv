@@ -164,6 +164,176 @@ module scan_shift_tb;
     last_enabled = taps.macro_enabled;
   end
 
+  // Macro selects and enables in shift
+  // Every select and enable pin of every macro must stay low while scan_en is high: at each clock edge, where
+  // the macro samples them, and between edges, where a toggle would draw power.
+  localparam int PINS = 7;
+
+  int   shift_edges;
+  int   hold_active  [32][PINS];
+  int   hold_toggles [32][PINS];
+  logic scan_en_late;
+
+  initial shift_edges = 0;
+
+  // The pins fall as scan_en rises, which is not a toggle in shift.
+  assign #(PERIOD / 8) scan_en_late = scan_en;
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      shift_edges++;
+      for (int macro = 0; macro < taps.MACROS; macro++) begin
+        for (int pin = 0; pin < PINS; pin++) begin
+          if (taps.macro_pins[macro][pin] !== 1'b0) hold_active[macro][pin]++;
+        end
+      end
+    end
+  end
+
+  for (genvar macro = 0; macro < 32; macro++) begin : g_hold
+    logic [PINS-1:0] last;
+
+    always @(taps.macro_pins[macro]) begin
+      if (scan_en === 1'b1 && scan_en_late === 1'b1) begin
+        for (int pin = 0; pin < PINS; pin++) begin
+          if (taps.macro_pins[macro][pin] !== last[pin]) hold_toggles[macro][pin]++;
+        end
+      end
+      last = taps.macro_pins[macro];
+    end
+  end
+
+  task automatic check_hold();
+    int active;
+    int toggles;
+    active = 0;
+    toggles = 0;
+    for (int macro = 0; macro < taps.MACROS; macro++) begin
+      for (int pin = 0; pin < PINS; pin++) begin
+        active += hold_active[macro][pin];
+        toggles += hold_toggles[macro][pin];
+        if (hold_active[macro][pin] != 0 || hold_toggles[macro][pin] != 0) begin
+          complain($sformatf("shift hold: %s %s not low on %0d of %0d shift edges, %0d toggles in shift",
+                             taps.macro_name(macro), taps.macro_pin_name(pin), hold_active[macro][pin], shift_edges,
+                             hold_toggles[macro][pin]));
+        end
+      end
+    end
+    $display("note: shift hold, %0d macros with %0d selects and enables, %0d shift edges, %0d pins not low, %0d toggles",
+             taps.MACROS, PINS, shift_edges, active, toggles);
+  endtask
+
+  // Capture read
+  // One load writes a word into a coefficient RAM through the quantizer's port in its capture cycle. The next load,
+  // shifted in with the word in place, reads it back: the macro reads in the first capture cycle and its read
+  // capture register takes the word in the second, which the unload must show.
+  localparam logic [8:0]  READ_ADDRESS = 9'h1a5;
+  localparam logic [63:0] READ_WORD    = 64'hc3a5_0f96_5ae1_7b24;
+
+  bit load_bits [CHAINS][];
+
+  task automatic random_load(ref bit [31:0] seed [CHAINS]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      load_bits[chain] = new[longest];
+      for (int position = 0; position < longest; position++) begin
+        seed[chain] ^= seed[chain] << 13;
+        seed[chain] ^= seed[chain] >> 17;
+        seed[chain] ^= seed[chain] << 5;
+        load_bits[chain][position] = seed[chain][0];
+      end
+    end
+  endtask
+
+  task automatic set_bit(int chain, int position, bit value);
+    load_bits[chain][position] = value;
+  endtask
+
+  // Only the quantizer's port reaches the buffer, and BIST_EN stays low on every macro
+  task automatic quantizer_access(bit write, logic [63:0] word);
+    set_bit(taps.Q_WE_CHAIN[0], taps.Q_WE_POSITION[0], write);
+    set_bit(taps.Q_RE_CHAIN[0], taps.Q_RE_POSITION[0], !write);
+    set_bit(taps.Q_BANK_CHAIN[0], taps.Q_BANK_POSITION[0], 1'(taps.READ_BANK));
+    for (int i = 0; i < 3; i++) set_bit(taps.Q_RAM_CHAIN[i], taps.Q_RAM_POSITION[i], 3'(taps.READ_NUMBER) >> i);
+    for (int i = 0; i < 9; i++) set_bit(taps.Q_ADDR_CHAIN[i], taps.Q_ADDR_POSITION[i], READ_ADDRESS[i]);
+    if (write) begin
+      for (int i = 0; i < 64; i++) set_bit(taps.Q_WDATA_CHAIN[i], taps.Q_WDATA_POSITION[i], word[i]);
+    end
+    set_bit(taps.P1H_WE_CHAIN[0], taps.P1H_WE_POSITION[0], 1'b0);
+    set_bit(taps.P1L_WE_CHAIN[0], taps.P1L_WE_POSITION[0], 1'b0);
+    set_bit(taps.C_RE_CHAIN[0], taps.C_RE_POSITION[0], 1'b0);
+    set_bit(taps.BIST_EN_CHAIN[0], taps.BIST_EN_POSITION[0], 1'b0);
+  endtask
+
+  task automatic shift_load(string phase);
+    int wrong;
+    for (int k = 0; k < longest; k++) begin
+      bit [2:0] bits;
+      int       position;
+      position = longest - 1 - k;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        bits[chain] = position < length[chain] ? load_bits[chain][position] ^ inverted_at(chain, position) : 1'b0;
+      end
+      cycle(bits);
+    end
+    #(PERIOD / 4);
+    wrong = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < length[chain]; position++) begin
+        if (tap(chain, position, 0) !== load_bits[chain][position]) wrong++;
+      end
+    end
+    if (wrong != 0) complain($sformatf("%s: %0d flops do not hold their load", phase, wrong));
+  endtask
+
+  // Capture cycles on clk alone, then back to shift
+  task automatic capture_clk(int edges);
+    scan_en = 1'b0;
+    repeat (edges) begin
+      #(PERIOD / 4);
+      clk = 1'b1;
+      #(PERIOD / 2);
+      clk = 1'b0;
+      #(PERIOD / 4);
+    end
+    scan_en = 1'b1;
+  endtask
+
+  task automatic capture_read(ref bit [31:0] seed [CHAINS]);
+    logic [63:0] expect_word;
+    logic [63:0] captured_word;
+    logic [63:0] unloaded_word;
+    int          unload_start;
+
+    random_load(seed);
+    quantizer_access(1'b1, READ_WORD);
+    shift_load("capture read, write load");
+    capture_clk(1);
+
+    random_load(seed);
+    quantizer_access(1'b0, '0);
+    shift_load("capture read, read load");
+    capture_clk(2);
+
+    #(PERIOD / 4);
+    for (int i = 0; i < 64; i++) captured_word[i] = tap(taps.DOUT_CHAIN[i], taps.DOUT_POSITION[i], 0);
+    unload_start = seen.size();
+    shift_level(1'b0, longest + MARGIN);
+    for (int i = 0; i < 64; i++) begin
+      int chain;
+      int position;
+      chain = taps.DOUT_CHAIN[i];
+      position = taps.DOUT_POSITION[i];
+      unloaded_word[i] = seen[unload_start + length[chain] - 1 - position][chain] ^ inverted_at(chain, position)
+                         ^ end_inverted[chain];
+    end
+    expect_word = READ_WORD;
+    $display("note: capture read, %s word %0d, wrote %h, captured %h, unloaded %h", taps.READ_RAM, READ_ADDRESS,
+             READ_WORD, captured_word, unloaded_word);
+    if (unloaded_word !== expect_word) begin
+      complain($sformatf("capture read: %s.dout unloaded %h, not %h", taps.READ_RAM, unloaded_word, expect_word));
+    end
+  endtask
+
   logic loaded   [CHAINS][$];
   logic data     [CHAINS][$];
   logic clocked  [CHAINS][$];
@@ -184,7 +354,7 @@ module scan_shift_tb;
 
     fork
       begin
-        #(PERIOD * (8 * longest + 1000));
+        #(PERIOD * (12 * longest + 1000));
         $fatal(1, "watchdog: the scan run did not end");
       end
     join_none
@@ -317,8 +487,10 @@ module scan_shift_tb;
     end
     check_stream("zeros after the unload", unload_start, seen.size());
 
-    $display("note: %0d macro clock edges broke the datasheet's BIST_EN rule, as the chains drive the macros' enables",
-             bist_rule_breaks);
+    capture_read(seed);
+    check_hold();
+
+    $display("note: %0d macro clock edges broke the datasheet's BIST_EN rule", bist_rule_breaks);
     if (errors == 0) $display("SCAN SHIFT PASS");
     else $fatal(1, "SCAN SHIFT FAIL: %0d errors", errors);
     $finish;
