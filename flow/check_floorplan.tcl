@@ -58,11 +58,14 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 proc um {value} { expr {$value / double($::dbu)} }
 
-# Utilization at the start
+# Outline and utilization at the start
+# The outline is frozen, so fixes after the freeze may raise the starting utilization by up to two points.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $start_area / $core_area}]
-verdict utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
-    [format "%.1f%% of the core at the start (%.0f um2 of cells and macros), target %s%%" $utilization $start_area $::env(CORE_UTILIZATION)]
+verdict outline [expr {abs([um [$die dx]] - $::env(DIE_SIZE)) < 0.001 && abs([um [$die dy]] - $::env(DIE_SIZE)) < 0.001}] \
+    [format "die %.3f x %.3f um, frozen at %s um" [um [$die dx]] [um [$die dy]] $::env(DIE_SIZE)]
+verdict utilization [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0 && $utilization <= $::env(CORE_UTILIZATION) + 2.0}] \
+    [format "%.1f%% of the frozen core at the start (%.0f um2 of cells and macros), target %s%%" $utilization $start_area $::env(CORE_UTILIZATION)]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 verdict square_core [expr {abs($ratio - 1.0) < 0.01}] [format "core %.2f x %.2f um" [um [$core dx]] [um [$core dy]]]
 

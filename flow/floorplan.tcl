@@ -8,36 +8,22 @@ proc microns {dbu} { ord::dbu_to_microns $dbu }
 proc snap {value step} { expr {round(ceil($value / $step - 1e-9)) * $step} }
 proc snap_down {value step} { expr {round(floor($value / $step + 1e-9)) * $step} }
 
-# Core size from the synthesized cells and macros
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isPad]} continue
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+# Outline
+# The die and core were frozen with the RTL, from the frozen netlist's cells and macros at the starting utilization,
+# so that the package and bond diagram hold while later buffers and RTL fixes raise the utilization a little.
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} { set site [$lib findSite $::env(PLACE_SITE)] }
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0))}]
-set core_width [snap $side $site_width]
-set core_height [snap $side $row_height]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-
-# Die with the pad ring, bond pads and seal ring outside the core
-set io_offset [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE)}]
-set core_space [expr {$io_offset + $::env(IO_LENGTH) + $::env(CORE_MARGIN)}]
-set die_width [snap [expr {2 * $core_space + max($core_width, $core_height)}] 1.0]
+set core_width [snap $::env(CORE_WIDTH) $site_width]
+set core_height [snap $::env(CORE_HEIGHT) $row_height]
+set die_width $::env(DIE_SIZE)
 set die_height $die_width
+set io_offset [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE)}]
 set core_x [snap_down [expr {($die_width - $core_width) / 2.0}] $site_width]
 set core_y [snap_down [expr {($die_height - $core_height) / 2.0}] $row_height]
+puts [format "floorplan: die %.0f um square, core %.2f x %.2f um" $die_width $core_width $core_height]
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
