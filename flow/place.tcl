@@ -229,7 +229,78 @@ dict for {name channels} $owners {
 }
 puts "place: $pulled cells of the write packing pulled into their own channel"
 
-# Electrical repair, with the scan enable tree
+# Trees for the scan enable and the core resets
+# Each of these nets reaches thousands of flops, and repair alone buffers them as long chains (30 cells deep on
+# the reset's recovery path). Here the loads are split in halves across their wider spread until each group
+# holds at most HIGH_FANOUT_GROUP pins, and each group gets a buffer at its centre, level by level towards the
+# driver, so that every net of the tree stays within the cells' fanout limit. The lower levels are kept from
+# the repairs, which otherwise string them into chains for the few loads in other clock domains.
+proc split_loads {loads} {
+    if {[llength $loads] <= $::env(HIGH_FANOUT_GROUP)} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+    set groups [expr {([llength $loads] + $::env(HIGH_FANOUT_GROUP) - 1) / $::env(HIGH_FANOUT_GROUP)}]
+    set half [expr {($groups / 2) * [llength $loads] / $groups}]
+    concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]
+}
+proc build_tree {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+                           [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set cells [lassign $::env(HIGH_FANOUT_CELLS) cell]
+    set count 0
+    set levels 0
+    set kept {}
+    while {[llength $loads] > $::env(HIGH_FANOUT_GROUP)} {
+        set next {}
+        foreach group [split_loads $loads] {
+            set x 0.0
+            set y 0.0
+            foreach load $group {
+                set x [expr {$x + [lindex $load 1] / double([llength $group])}]
+                set y [expr {$y + [lindex $load 2] / double([llength $group])}]
+            }
+            set x [expr {round($x)}]
+            set y [expr {round($y)}]
+            set name "fanout_tree_[incr ::tree_buffers]"
+            set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $group { lindex $load 0 }] -location $location \
+                            -buffer_name $name -net_name "${name}_net"]
+            lappend next [list [get_pins [get_full_name $buffer]/A] $x $y]
+            if {$levels < $::env(HIGH_FANOUT_KEPT_LEVELS)} { lappend kept $buffer }
+            incr count
+        }
+        set loads $next
+        incr levels
+        if {[llength $cells]} { set cells [lassign $cells cell] }
+    }
+    foreach buffer $kept {
+        set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    }
+    return [list $count $levels]
+}
+set ::tree_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $::env(HIGH_FANOUT_LOADS)} continue
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { set clocked 1; break }
+    }
+    if {$clocked} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    lassign [build_tree $net] count levels
+    puts [format "place: %s, %d loads, a tree of %d buffers in %d levels" [$net getName] $loads $count $levels]
+}
+
+# Electrical repair
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1

@@ -61,6 +61,10 @@ setting PDN_MACRO_PITCH 20.0
 setting PLACE_DENSITY 0.60
 setting GPL_TIMING_DRIVEN 0
 setting READ_MUX_DENSITY 0.5
+setting HIGH_FANOUT_LOADS 1000
+setting HIGH_FANOUT_GROUP 8
+setting HIGH_FANOUT_CELLS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+setting HIGH_FANOUT_KEPT_LEVELS 2
 setting HOST_LINK_PORTS {^(hst_data|hst_valid|hst_sos|code_credit|hst_credit|code_data|code_inv|code_valid|code_eos)(\[[0-9]+\])?$}
 setting READ_MUX_REGISTERS {u_core.u_cbuf.q_rdata* u_core.u_cbuf.c_rdata* u_core.u_cbuf.q_source_capture* u_core.u_cbuf.c_source_capture*}
 setting HOLD_SLACK_MARGIN 0.1
