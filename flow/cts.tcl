@@ -12,44 +12,6 @@ run_hook cts
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW)
 
-# Registers that a host-link pad reads or drives, directly or through buffers and delay cells
-proc port_flops {net direction {depth 0}} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {$direction eq "in" && ![$iterm isInputSignal] || $direction eq "out" && ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isPad] || [$master isBlock]} continue
-        if {[regexp {^sg13g2_s?dfr} [$master getName]]} {
-            lappend found $inst
-        } elseif {$depth < 40 && [regexp {^sg13g2_(buf_|dlygate|inv_)} [$master getName]]} {
-            foreach other [$inst getITerms] {
-                if {[$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
-                if {$direction eq "in" && [$other isOutputSignal] || $direction eq "out" && [$other isInputSignal]} {
-                    lappend found {*}[port_flops [$other getNet] $direction [expr {$depth + 1}]]
-                }
-            }
-        }
-    }
-    return $found
-}
-proc host_port_flops {pattern} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![regexp $pattern [$bterm getName]]} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            set pad [$iterm getInst]
-            if {![[$pad getMaster] isPad]} continue
-            if {[$bterm getIoType] eq "INPUT"} {
-                lappend found {*}[port_flops [[$pad findITerm p2c] getNet] in]
-            } else {
-                lappend found {*}[port_flops [[$pad findITerm c2p] getNet] out]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # Forwarded clock on the code port's own leaf
 # The code_clk pad joins the leaf net that clocks most of the code port's output flops, so that the SoC's
 # strobe and the data it captures share every buffer of the tree. A leaf that is already at the fanout

@@ -168,12 +168,17 @@ proc pin_slack {pin kind corner {from 0}} {
     set paths [find_timing_paths -path_delay $kind -corner $corner $option [get_pins $pin] -group_path_count 1]
     expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
 }
+# Registers on the host link's port paths are left out, because the port rule holds their clock arrivals within
+# 300 ps of each other.
+set port_registers [dict create]
+foreach inst [host_port_flops $::env(HOST_LINK_PORTS)] { dict set port_registers [$inst getName] 1 }
 proc skew_late_registers {} {
     set block [ord::get_db_block]
     set skewed 0
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SKEW_MARGIN) -group_path_count 50 -endpoint_path_count 1] {
         set pin [get_full_name [get_property $path endpoint]]
         set register [string range $pin 0 [string last / $pin]-1]
+        if {[dict exists $::port_registers $register]} continue
         set clock_pin [get_pins -quiet $register/CLK]
         if {![llength $clock_pin]} continue
         set inst [$block findInst $register]
@@ -204,23 +209,28 @@ puts "eco: $rerouted nets routed again after the chains and the skew"
 hold_host_outputs kept
 run_hook eco_routed
 hold_host_outputs timed
+extract_wires $build/eco/repaired.spef
+puts $summary "# after the routed repair, on sign-off's extraction"
+timing_summary $summary
 
 # Slew and load on extracted wires, skew again where setup still misses, and hold behind the skew
 # Nets that cross a macro row go round it and come out longer than their estimates, so the electrical repair
 # reads the extracted wires of each corner.
-# A macro input that the repair leaves over its slew limit gets a buffer of its own beside the pin.
+# A macro input that the repair leaves near its slew limit gets a buffer of its own beside the pin. The SRAMs'
+# limit is 0.595 ns at the slow corner, and the drivers of some data inputs have only one size.
 proc buffer_slow_macro_pins {} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
     set count 0
-    foreach {- pin} [regexp -all -inline -line {^(\S+/A_\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-        set macro [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
-        if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} continue
-        set box [[$macro findITerm [string range $pin [string last / $pin]+1 end]] getBBox]
-        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-        set name "macro_pin_buffer_[incr ::macro_pin_buffers]"
-        insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins [get_pins $pin] -location $location \
-            -buffer_name $name -net_name "${name}_net"
-        incr count
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $macro] -filter "direction == input"] {
+            if {[string match *CLK [get_property $pin lib_pin_name]] || [get_property $pin slew_max] < $::env(ECO_MACRO_PIN_SLEW)} continue
+            set box [[$macro findITerm [get_property $pin lib_pin_name]] getBBox]
+            set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+            set name "macro_pin_buffer_[incr ::macro_pin_buffers]"
+            insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins $pin -location $location \
+                -buffer_name $name -net_name "${name}_net"
+            incr count
+        }
     }
     return $count
 }
@@ -235,6 +245,7 @@ foreach round {1 2} {
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
     incr pin_buffers [buffer_slow_macro_pins]
+    repair_timing -setup -setup_margin $::env(ECO_SPEF_SETUP_MARGIN)
     incr skewed [skew_late_registers]
     hold_host_outputs kept
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -26,6 +26,15 @@ report_checks -corner slow -path_delay max -group_path_count 5 -format full_cloc
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/hold.rpt
 set summary [open $reports/summary.txt w]
 timing_summary $summary
+
+# Slack of the worst endpoints, to set against sign-off's
+set endpoints [open $reports/endpoints.tsv w]
+foreach {kind delay corner} {setup max slow hold min fast} {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        puts $endpoints [join [list $kind [get_full_name [get_property $path endpoint]] [get_property $path slack]] \t]
+    }
+}
+close $endpoints
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
 close $summary

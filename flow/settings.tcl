@@ -92,13 +92,17 @@ setting REPAIR_SLEW_MARGIN 20
 setting REPAIR_CAP_MARGIN 20
 
 # ECO
-setting RC_CORNER_FACTORS {slow 1.11 fast 0.89}
-# The routed repair extracts on the nominal rules, so its setup margin covers the step to the maximum-RC corner
-# (about 0.2 ns on the quantizer's latest path). Steps that read the corner files keep a small margin.
-setting ECO_SETUP_MARGIN 0.25
+# Sign-off scales the nominal extraction's capacitance by these factors at its maximum- and minimum-RC corners.
+setting RC_CORNER_FACTORS {slow 1.12 fast 0.88}
+# The routed repair extracts on the nominal rules with the layout tool's own engine, which read 0.12 ns more setup
+# slack than sign-off's extraction at the maximum-RC corner on the same database, so its margin covers that step.
+# The rounds after it read sign-off's extraction and keep a small margin.
+setting ECO_SETUP_MARGIN 0.15
+setting ECO_SPEF_SETUP_MARGIN 0.02
 setting ECO_SKEW_MARGIN 0.05
 setting ECO_LIMIT_MARGIN 5
 setting ECO_PIN_BUFFER sg13g2_buf_2
+setting ECO_MACRO_PIN_SLEW 0.55
 setting ECO_HOLD_MARGIN 0.03
 setting ECO_SKEW_CELL sg13g2_buf_2
 setting ECO_SKEW_BUFFERS 3

@@ -1,5 +1,6 @@
 # Session set-up shared by the layout stages
 source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
 
 set platform $::env(PLATFORM_DIR)
 set top $::env(DESIGN_TOP)
@@ -68,16 +69,20 @@ proc technology_cuts {} {
 }
 
 # Extracted wires, read back for timing
-# The rules hold one model, so each corner reads a copy of the file whose capacitance unit carries that corner's
-# factor, as sign-off's maximum- and minimum-RC corners lie about 11% either side of the nominal rules.
+# The layout tool's own extraction came out 3% heavier than sign-off's on the median net, and up to 0.1 ns apart
+# on single paths in either direction, so routed timing reads the extraction of OpenROAD, which sign-off runs, on
+# the same rules. The rules hold one model, and each corner reads a copy of the file whose capacitance unit carries
+# that corner's factor, as sign-off's maximum- and minimum-RC corners do.
 proc extract_wires {spef} {
-    technology_cuts
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    estimate_cuts
-    write_spef $spef
+    set root [file rootname $spef]
+    write_def ${root}_extracted.def
+    set ::env(EXTRACT_DEF) ${root}_extracted.def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -exit -threads $::env(THREADS) [file join $::flow_dir extract.tcl] > ${root}_extracted.log 2>@1
+    file delete ${root}_extracted.def
     set text [read [open $spef]]
     foreach {corner factor} $::env(RC_CORNER_FACTORS) {
-        set copy [file rootname $spef]_$corner.spef
+        set copy ${root}_$corner.spef
         set file [open $copy w]
         puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
         close $file
@@ -137,6 +142,44 @@ proc timing_summary {summary} {
     }
     puts $summary "setup_tns_slow [total_negative_slack -max -corner slow]"
     puts $summary "hold_tns_fast [total_negative_slack -min -corner fast]"
+}
+
+# Registers that a host-link pad reads or drives, directly or through buffers and delay cells
+proc port_flops {net direction {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$direction eq "in" && ![$iterm isInputSignal] || $direction eq "out" && ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isPad] || [$master isBlock]} continue
+        if {[regexp {^sg13g2_s?dfr} [$master getName]]} {
+            lappend found $inst
+        } elseif {$depth < 40 && [regexp {^sg13g2_(buf_|dlygate|inv_)} [$master getName]]} {
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
+                if {$direction eq "in" && [$other isOutputSignal] || $direction eq "out" && [$other isInputSignal]} {
+                    lappend found {*}[port_flops [$other getNet] $direction [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc host_port_flops {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set pad [$iterm getInst]
+            if {![[$pad getMaster] isPad]} continue
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend found {*}[port_flops [[$pad findITerm p2c] getNet] in]
+            } else {
+                lappend found {*}[port_flops [[$pad findITerm c2p] getNet] out]
+            }
+        }
+    }
+    return [lsort -unique $found]
 }
 
 # Output ports of the host link, whose hold the clock tree stage sets by hand and the repairs leave alone
