@@ -32,3 +32,5 @@ SCAN_SHIFT_SIM = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv $(
  --seed 1 --threads $(THREADS)
 BIST_NETLIST_SIM = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv $(CHECK_NETLIST) \
  checks/bist_netlist_tb.sv -nospecify --top bist_netlist_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
+XPROP_NETLIST = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv $(CHECK_NETLIST) tb/xprop_tb.sv \
+ -nospecify --top xprop_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
