@@ -93,10 +93,10 @@ FINAL_GDS = $(BUILD)/final/$(DESIGN_TOP).gds
 gds: final
 	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh" "$(FINAL_GDS)" flow/gds.sh
 
-# The whole sign-off run on the final layout, then the project's own checks
-signoff: gds
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out build/signoff/$(DESIGN_TOP)
-	$(MAKE) --no-print-directory checks
+# The whole sign-off run on the final layout, recorded in runs/signoff.csv, then the project's own checks
+signoff: gds picture
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP)
+	$(MAKE) --no-print-directory -k checks
 
 # Placed netlist against the RTL, scan held off
 eq: place
@@ -113,9 +113,11 @@ check: place
 	@$(STAGE) check "$(PLACED_DEF) $(SYNTH_NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/check_floorplan.tcl" "" \
 	 openroad -no_init -exit flow/check_floorplan.tcl
 
-picture: place
-	@$(STAGE) picture "$(PLACED_DEF) flow/picture.tcl" "$(BUILD)/place/$(DESIGN_TOP).png" \
-	 env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+# Pictures of the routed chip and of the SRAM array
+picture: final
+	@$(STAGE) picture "$(FINAL_DEF) flow/picture.tcl flow/settings.tcl" \
+	 "$(BUILD)/final/$(DESIGN_TOP).png $(BUILD)/final/$(DESIGN_TOP)_array.png" \
+	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
 
 # Reference model's own tests
 model-tests:
@@ -162,9 +164,23 @@ BIST_RUNS = "clean" \
  "qmap +sram_fault=64x64,37,45,1"
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
 
-.PHONY: checks scan-shift bist-netlist clock-tree em
+.PHONY: checks scan-shift bist-netlist xprop-netlist clock-tree em correlation
 
-checks: scan-shift bist-netlist clock-tree em
+checks: check scan-shift bist-netlist xprop-netlist clock-tree em correlation
+
+# No control output unknown after reset, on the final netlist
+xprop-netlist:
+	@mkdir -p $(CHECKS)
+	@$(XPROP_NETLIST) > $(CHECKS)/xprop_netlist.log 2>&1; status=$$?; \
+	 [ $$status -eq 0 ] && grep -q "XPROP PASS" $(CHECKS)/xprop_netlist.log || \
+	 { tail -n 20 $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: failed"; exit 1; }
+	@grep "^xprop:" $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: passed"
+
+# The flow's routed slack against sign-off's, endpoint by endpoint
+correlation:
+	@mkdir -p $(CHECKS)
+	python3 flow/correlate.py $(BUILD)/final/reports/endpoints.tsv $(SIGNOFF_OUT) > $(CHECKS)/correlation.txt
+	@tail -n 1 $(CHECKS)/correlation.txt
 
 # Flush, pattern, capture and unload through every chain
 scan-shift:
