@@ -164,9 +164,9 @@ BIST_RUNS = "clean" \
  "qmap +sram_fault=64x64,37,45,1"
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
 
-.PHONY: checks scan-shift bist-netlist xprop-netlist clock-tree em correlation
+.PHONY: checks scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps
 
-checks: check scan-shift bist-netlist xprop-netlist clock-tree em correlation
+checks: check scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps
 
 # No control output unknown after reset, on the final netlist
 xprop-netlist:
@@ -175,6 +175,18 @@ xprop-netlist:
 	 [ $$status -eq 0 ] && grep -q "XPROP PASS" $(CHECKS)/xprop_netlist.log || \
 	 { tail -n 20 $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: failed"; exit 1; }
 	@grep "^xprop:" $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: passed"
+
+# Access duty and power of each SRAM in the power window that sign-off judged
+power-window:
+	@mkdir -p $(CHECKS)
+	@python3 checks/power_window.py $(SIGNOFF_OUT) > $(CHECKS)/power_window.txt 2>&1; status=$$?; \
+	 cat $(CHECKS)/power_window.txt; exit $$status
+
+# Static drop of each core rail from the sign-off run's drop analysis, as pictures
+drop-maps:
+	@mkdir -p $(CHECKS)
+	python3 checks/drop_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.08 $(CHECKS)/drop_VDD.png
+	python3 checks/drop_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv 0 $(CHECKS)/drop_VSS.png
 
 # The flow's routed slack against sign-off's, endpoint by endpoint
 correlation:
