@@ -229,12 +229,13 @@ dict for {name channels} $owners {
 }
 puts "place: $pulled cells of the write packing pulled into their own channel"
 
-# Trees for the scan enable and the core resets
+# Trees for the scan enable and the core reset
 # Each of these nets reaches thousands of flops, and repair alone buffers them as long chains (30 cells deep on
 # the reset's recovery path). Here the loads are split in halves across their wider spread until each group
 # holds at most HIGH_FANOUT_GROUP pins, and each group gets a buffer at its centre, level by level towards the
 # driver, so that every net of the tree stays within the cells' fanout limit. The lower levels are kept from
-# the repairs, which otherwise string them into chains for the few loads in other clock domains.
+# the repairs, which otherwise string them into chains for the few loads in other clock domains. Constant nets
+# are left to the tie cells.
 proc split_loads {loads} {
     if {[llength $loads] <= $::env(HIGH_FANOUT_GROUP)} { return [list $loads] }
     set xs [lmap load $loads { lindex $load 1 }]
@@ -290,6 +291,8 @@ proc build_tree {net} {
 set ::tree_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $::env(HIGH_FANOUT_LOADS)} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]} continue
     set clocked 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { set clocked 1; break }
