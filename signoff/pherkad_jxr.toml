@@ -128,3 +128,46 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_code_fifo.rptr_gray", "u_core.u_code_fifo.wptr_gray", "u_core.u_pix_fifo.rptr_gray",
+        "u_core.u_pix_fifo.wptr_gray", "u_core.u_ctx.strips_sent_gray", "u_core.u_ctx.first_discarded",
+        "u_core.u_hrx.overrun", "u_core.u_mbist.fail", "u_core.u_tac.bist_done", "u_core.u_rc.cfg_ack",
+        "u_core.u_rc.cfg_valid", "u_core.u_ring.cfg_req"]
+reason = "FIFO pointers and the sent-strip count move in Gray code; first_discarded changes only while hst_rst_n is low and is read afterwards; the rest are single flags from flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pix_fifo.g_entry[*].word", "u_core.u_code_fifo.g_entry[*].word"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.pending"]
+to = ["u_core.u_rc.current"]
+reason = "the pending copy is loaded a ring cycle before cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it on its synchronized cfg_req"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_rst.u_ring_core_sync.sync_stage1"]
+reason = "rst_n reaches the ring clock as a synchronized clear of the pending copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["hst_rst_n"]
+to = ["u_core.u_rst.u_hst_level_sync.sync_stage1"]
+reason = "hst_rst_n reaches the core clock as a synchronized flush"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hst_rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously through the scan-bypass AND-OR gate in front of its domain and is released through that domain's synchronizer; the gate stays glitch-free when test_mode changes"
+
+# The kit's extra DRC rules run on one core for over an hour at this size; a release leaves them out too
+
+[decks]
+extra_rules = false
