@@ -89,14 +89,14 @@ final: eco
 
 FINAL_GDS = $(BUILD)/final/$(DESIGN_TOP).gds
 
-# GDS with seal ring and metal fill
+# GDS with seal ring and fill
 gds: final
-	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh" "$(FINAL_GDS)" flow/gds.sh
+	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh flow/fill.py" "$(FINAL_GDS)" flow/gds.sh
 
 # The whole sign-off run on the final layout, recorded in runs/signoff.csv, then the project's own checks
 signoff: gds picture
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP)
-	$(MAKE) --no-print-directory -k checks
+	@signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP); status=$$?; \
+	 $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 # Placed netlist against the RTL, scan held off
 eq: place

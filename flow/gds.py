@@ -56,6 +56,25 @@ for layer in seal.layer_indexes():
     info = seal.get_info(layer)
     top.shapes(layout.layer(info)).insert(seal_top.shapes(layer))
 
+# Fill keep-outs
+# The kit's metal fill reaches into the SRAMs and the pad ring wherever their own metal leaves a gap. Nofill
+# markers (datatype 23) over the SRAMs on Metal1 to Metal4, which they use inside, and over every pad cell and bond
+# pad on all metals keep it out. No rule of the kit's decks reads these markers.
+metals = (8, 10, 30, 50, 67, 126, 134)
+keep_out = {layer: pya.Region() for layer in metals}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("RM_IHPSG13"):
+        layers = metals[:4]
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        layers = metals
+    else:
+        continue
+    for layer in layers:
+        keep_out[layer].insert(instance.bbox())
+for layer, region in keep_out.items():
+    top.shapes(layout.layer(layer, 23)).insert(region.merged())
+
 # Top cell alone at the top of the file
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Final GDS: seal ring at the die edge, the DEF merged with the cells' layouts, then metal fill.
+# Final GDS: seal ring at the die edge, the DEF merged with the cells' layouts, then fill.
 set -euo pipefail
 
-final=$FLOW_BUILD/final
+final=${GDS_DIR:-$FLOW_BUILD/final}
 top=$DESIGN_TOP
 scripts=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts
 export PDK=ihp-sg13g2
@@ -16,6 +16,8 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$die_x" -rd height="$
 klayout -zz -r flow/gds.py -rd def_file="$final/$top.def" -rd seal_file="$final/sealring.gds" \
     -rd output="$final/${top}_unfilled.gds"
 
-# Metal fill only: the kit's Activ and GatPoly fill takes over half an hour on a die of this size.
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final/$top.gds" -rd no_activ \
+# The kit's metal and top metal fill, run in place from the PDK, then Activ, GatPoly and the Metal1 to Metal5
+# bins that it leaves under density. Its Activ and GatPoly step is skipped because it did not finish on this die.
+klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final/${top}_metal.gds" -rd no_activ \
     "$final/${top}_unfilled.gds"
+klayout -zz -r flow/fill.py -rd input="$final/${top}_metal.gds" -rd output="$final/$top.gds"
