@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work against the statement of work alone,
 by working concrete cases through it. Every finding below was checked against
 the kit's data where it rests on a figure, and the specification carries the
-fix. R13 to R18 came from a second reading of the plan.
+fix. R13 to R18 came from a second reading of the plan, and R19 to R22 from a
+reading of the first routed layout and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +166,52 @@ fix. R13 to R18 came from a second reading of the plan.
        running backlog within the FIFO.
      - workload, model tests, hstrst (rate strips 6 and 7, where the rule
        moves every other macroblock)
+   * - R19
+     - In scan shift the SRAM wrappers passed the chain contents to the select
+       and enable pins of all 13 macros, so at 25 MHz they wrote random words,
+       saw ``A_BIST_EN`` change next to accesses against the datasheet's rule,
+       and drew shift power that no analysis covered. On the netlist a select
+       or enable was high on 897,935 macro pin edges in 47,281 shift edges,
+       and a word written in one capture read back as a BIST pattern.
+     - high
+     - The wrappers gate the seven select and enable pins with the core's
+       scan enable, so the macros stay deselected through shift and work as
+       in function in the capture cycles.
+     - scan shift on the final netlist (every select and enable low through
+       shift, and a word read back through bank 1 RAM 3 in capture)
+   * - R20
+     - The flow read +0.107 ns of setup slack after routing where sign-off's
+       own extraction of the same layout read -0.086 ns, most of a clock's
+       uncertainty, so the flow could not tell a layout that signs off.
+     - high
+     - The flow times the routed layout on OpenROAD's extraction with the
+       kit's rules and sign-off's corner factors, as sign-off does, instead of
+       the layout tool's own engine, whose capacitance came out 3% heavier on
+       the median net and whose endpoint slacks were up to 0.12 ns off in
+       either direction. The routed repair's margin fell from 0.25 to 0.15 ns.
+     - correlation of the 20 worst setup and hold endpoints in every
+       ``make signoff`` (within 2 ps in runs make-signoff-1 and 2)
+   * - R21
+     - The netlist of 58,883 cells became 76,321 placed cells. The scan enable
+       and the core resets were left to repair, which strung them into chains
+       up to 30 buffers deep (2,365 and 1,041 buffers), with the reset's
+       recovery path through 30 cells.
+     - medium
+     - Placement builds every net of 1,000 loads or more as a tree of groups
+       of eight, with a buffer at each group's centre, and keeps its two lower
+       levels from the repairs. The fanout limit of 8 sets the tree's size at
+       about one buffer in seven loads, so the count fell little (1,728 and
+       875 buffers) while the depth fell to 14 and 25.
+     - cell origins in the closure record, by ``flow/cell_origins.py``
+   * - R22
+     - The IR and EM results did not show that the judged window is the peak
+       workload with both passes running and every SRAM accessed, or where the
+       SRAMs' power came from.
+     - medium
+     - The closure record gives each macro's access duty in the window and
+       the SRAMs' power from their Liberty's internal power tables.
+     - power window table in the closure record, from the sign-off run's
+       activity and power files
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and

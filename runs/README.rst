@@ -14,6 +14,8 @@ first-placement     93e78b3 placement  -0.114    -0.46     +0.093    \-       \-
 first-clock-trees   93e78b3 clock tree -0.236    -1.04     +0.100    \-       \-    559 hold cells
 first-routed        6ebdbd2 GDS [2]    +0.107    0         +0.101    0        0     core 2319 um square, 59% utilization, 76,321 cells
 first-signoff       6ebdbd2 sign-off   -0.086    -0.133    +0.094    0        22    the layout of first-routed, judged whole
+make-signoff-1      e66a07b sign-off   +0.045    0         +0.072    0        16    die 3033 um square, 58.9%, 73,313 cells
+make-signoff-2      d2650e3 sign-off   +0.050    0         +0.077    0        0     die 3033 um square, 59.1%, 75,612 cells
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -30,10 +32,20 @@ Records
 - First placement
 - First routed layout and whole sign-off run
 - Mutation check survivors
+- Closure on the layout that make signoff builds (make-signoff-1 and 2)
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1aef82b, the last change to ``rtl/`` (a
-register for BIST done, called for by the crossing search). Later RTL changes
-need a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 1aef82b (a register for BIST done, called for by
+the crossing search). Two changes followed, each with its reason, and bench,
+coverage, mutants and equivalence were run again after them:
+
+======= ==================================================== =====================================
+Commit  Change                                               Reason
+======= ==================================================== =====================================
+c59f093 SRAM selects and enables held low in scan shift      design review R19
+1710a51 quantizer's nonzero flag taken from its write queue  first-signoff, setup -0.086 ns
+======= ==================================================== =====================================
+
+The die and core outline are frozen with the RTL (commit 6226202).

@@ -1,0 +1,29 @@
+name,figure,value
+pherkad_jxr,bench_bist_cycles,10253
+pherkad_jxr,bench_bits_per_pixel,0.801
+pherkad_jxr,bench_cycles_per_mb,384
+pherkad_jxr,bench_halftone_bits_per_pixel,44.547
+pherkad_jxr,bench_halftone_nonzero_fraction,0.9925
+pherkad_jxr,bench_mpixel_per_s,79.99
+pherkad_jxr,bench_nonzero_fraction,0.0303
+pherkad_jxr,bench_power_from_ns,703938
+pherkad_jxr,bench_power_to_ns,751578
+pherkad_jxr,bench_r5_cycles_per_mb,384
+pherkad_jxr,bench_r5_mpixel_per_s,80
+pherkad_jxr,bench_strip_start_gap_cycles,115
+pherkad_jxr,bench_text_bits_per_pixel,1.834
+pherkad_jxr,bench_text_mpixel_per_s,80.01
+pherkad_jxr,bench_text_nonzero_fraction,0.1013
+pherkad_jxr,cell_area_um2,1.32764e+06
+pherkad_jxr,core_area_um2,5.37859e+06
+pherkad_jxr,die_area_um2,9.19909e+06
+pherkad_jxr,excepted_endpoints,48984
+pherkad_jxr,exceptions,30
+pherkad_jxr,hold_slack_ns,0.076949
+pherkad_jxr,max_delays_ns,58.333
+pherkad_jxr,period_ns,8.333
+pherkad_jxr,power_mw,92.6194
+pherkad_jxr,setup_slack_ns,0.050181
+pherkad_jxr,synth_cells,58730
+pherkad_jxr,timed_endpoints,118678
+pherkad_jxr,wire_length_um,8.17448e+06
