@@ -1,75 +1,485 @@
-=========================
-Pherkad-JXR on the board
-=========================
+=============================
+Pherkad-JXR integration notes
+=============================
 
-These notes are for the SoC and board designers who put Pherkad-JXR beside
-the printer's SoC. The pins, protocols and registers are specified in the
-Pherkad-JXR interface document, and the figures here come from it.
+Pherkad-JXR sits on the printer board beside the SoC. The SoC sends scanned
+RGB strips over the host link with its own forwarded clock ``hst_clk``, and the
+chip returns each strip as a coded byte stream on the code port, clocked by
+``code_clk``, which is ``hst_clk`` forwarded back. Credits pace both
+directions. The quantizer settings come in over a 10 MHz register ring shared
+with the scanner front end, and the core runs on its own 120 MHz clock. The
+chip keeps the earlier part's pinout, so the board needs no change.
+
+These notes are for the board and SoC designers and for the test engineer.
+The pins, protocols and registers are specified in the Pherkad-JXR interface
+document, and the design behind them in the Pherkad-JXR specification. Where
+these notes quote a figure, it comes from one of the two or from the timing
+constraints that the chip is built to.
 
 Board
 =====
 
-The chip keeps the pinout of the earlier part, so the board needs no change.
-Core supply is 1.2 V on VDD and VSS (six pads each), I/O supply on IOVDD and
-IOVSS. Every output is sized for the board's 10 pF. The SoC forwards
-``hst_clk`` at 100 MHz with the pixels and captures everything the chip
-returns, ``hst_credit`` included, with ``code_clk``, which the chip forwards
-from ``hst_clk``. ``clk`` (120 MHz) and ``ring_clk`` (10 MHz) come from their
-own sources and need no phase relation to each other or to ``hst_clk``.
+Supplies
+--------
 
-Bringing the chip up
-====================
+The core has one supply domain, and the SRAM arrays share it. The pads run on
+their own I/O supply, so every signal pin is a 3.3 V CMOS level.
 
-1. With all clocks running, hold ``rst_n``, ``hst_rst_n`` and ``ring_rst_n``
-   low for at least their minimum lengths (400 ns, 80 ns and 400 ns).
-   ``test_mode`` is 00 and may change only while ``rst_n`` is low.
-2. Release ``ring_rst_n``, wait three ``ring_clk`` edges, and shift the
-   configuration word into the ring followed by a load (``ring_ld``). This may
-   happen before or after ``rst_n`` is released: the core always takes the
-   ring's current shadow registers for its first strip.
-3. Release ``rst_n`` and ``hst_rst_n`` in either order. ``hst_rst_n`` must have
-   been low at some time after ``rst_n`` went low, or the link stays closed.
-4. Wait for the first ``hst_credit`` pulse, the link's ready signal (within 32
-   ``hst_clk`` cycles of the later release). Return code credits from then on
-   and start sending strips, each beginning with a pixel marked by ``hst_sos``.
+======== ========= ============================================= =====
+Supply   Nominal   Range the chip is timed over                  Pads
+======== ========= ============================================= =====
+VDD      1.2 V     1.08 V (slow corner) to 1.32 V (fast corner)  6
+VSS      0 V                                                     6
+IOVDD    3.3 V     3.0 V to 3.6 V                                4
+IOVSS    0 V                                                     4
+======== ========= ============================================= =====
 
-A strip is 256 x 16 pixels in macroblock order, and comes back as one coded
-byte stream whose last byte carries ``code_eos``. The SoC undoes bus-invert
-(``code_inv``) on each byte. The stream's own header carries the four quantizer
-parameters it was coded with, and the SoC adds the image header and tile index.
+The supply pads stay at the positions of the earlier part. Positions below
+count from the corner, south and north from the west end, west and east from
+the south end, as in the interface document's Pinout section.
+
+====== ======================= ===================== ===================
+Side   Signal pads             VDD and VSS           IOVDD and IOVSS
+====== ======================= ===================== ===================
+West   Host link in (20)       VSS 10, VDD 11        IOVSS 1, IOVDD 24
+North  Host link in and out    VSS 4, VDD 5,         IOVSS 12, IOVDD 15
+       (9)                     VDD 13, VSS 14
+East   Code port (13)          VSS 7, VDD 8          IOVSS 1, IOVDD 17
+South  Clocks, resets, ring,   VSS 6, VDD 7,         IOVSS 11, IOVDD 13
+       test (16)               VDD 17, VSS 18
+====== ======================= ===================== ===================
+
+Each VDD pad has a VSS pad beside it, which gives six pairs for the core
+decoupling capacitors, two on the north side, two on the south and one each on
+east and west. The die holds no decoupling cells of its own. Its row gaps carry
+plain fill cells, because the kit's decap cells break a Metal1 spacing rule, so
+the core supply relies on the package and the board for its charge reservoir.
+The west pair feeds the host link's capture band and half of the west core
+ring on its own, and the specification's first model of the grid gives it the
+largest current of the six.
+
+Supply current and drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from run make-signoff-2 (commit d2650e3), whose
+workload window is the halftone at the finest quantizer set with both passes
+running. The chip draws 92.6 mW there at the slow corner, 27.6 mW of it in the
+pads, and 60 mA on each core rail. The static drop is 2.70 mV on VDD and
+2.35 mV on VSS (0.25% of 1.08 V), and 0.31% at 1.25 times that power, against
+the specification's 2%.
+
+====== ========================= ========================
+Side   VDD pad currents, mA      VSS pad currents, mA
+====== ========================= ========================
+West   11.8 (W11)                12.5 (W10)
+North  9.6 (N5), 10.3 (N13)      9.4 (N4), 9.4 (N14)
+East   10.4 (E8)                 13.4 (E7)
+South  8.6 (S7), 9.4 (S17)       7.4 (S6), 8.0 (S18)
+====== ========================= ========================
+
+The pad currents at the workload's power come from the project's EM check on
+the same run, which reads them from the drop analysis. No supply wire or via exceeds 53.2%
+of its DC current limit at 1.25 times the workload's power. The drop maps of
+both rails are in ``doc/images/drop_VDD.png`` and ``drop_VSS.png``.
+
+Clocks
+------
+
+========== ========= ================ =================================================
+Clock      Frequency Source           Setup uncertainty the chip reserves (jitter)
+========== ========= ================ =================================================
+clk        120 MHz   Board oscillator 0.25 ns
+hst_clk    100 MHz   SoC, with pixels 0.30 ns
+code_clk   100 MHz   Chip, to the SoC 0.30 ns
+ring_clk   10 MHz    Ring master      3.0 ns
+========== ========= ================ =================================================
+
+``clk``, ``hst_clk`` and ``ring_clk`` need no phase or frequency relation to
+each other. The chip samples on rising edges only and is timed with a 50% duty
+cycle on every clock. Every crossing between them is synchronized inside the
+chip.
+
+Signal pads
+-----------
+
+Inputs use ``sg13g2_IOPadIn`` without a pull resistor. The host-link
+outputs, ``code_clk`` and ``scan_out`` use 16 mA output pads, and ``ring_so`` a
+4 mA pad. The chip is timed with the following board conditions at every pad.
+
+=================================== ==============================================
+Condition                           Value
+=================================== ==============================================
+Load on each output                 10 pF
+Transition at each input pad        0.5 ns
+On-chip variation                   5% on cell and wire delays
+=================================== ==============================================
+
+An input edge slower than 0.5 ns at the pad eats into that input's budget. At
+the fast corner a 16 mA pad rises in 1.84 ns and falls in 1.50 ns into the
+10 pF (the specification, section Host link timing).
+
+In the product, ``test_mode[1:0]``, ``scan_en`` and ``scan_in[2:0]`` are tied
+low, and ``scan_out[2:0]`` may be left open or brought to test points. With
+``test_mode`` at 00 the chip ignores ``scan_en`` and holds ``scan_out`` at 000.
+
+Host link and code port timing
+==============================
+
+All windows are at the chip's pads and against the rising edge of the named
+clock at its own pad. The SoC launches on one rising edge and the receiver
+captures on the next.
+
+=============================== ========= ========== ========================================================
+Pins                            Direction Clock      Window at the pads
+=============================== ========= ========== ========================================================
+``hst_data[23:0]``,             in        hst_clk    The SoC may change them 0 to 6.5 ns after an edge. They
+``hst_valid``, ``hst_sos``,                          must then be steady until the next edge, which is a setup
+``code_credit``                                      of 3.5 ns and a hold of 0 ns at the pads
+``hst_credit``,                 out       code_clk   The chip changes them 0 to 3.5 ns after an edge and holds
+``code_data[7:0]``,                                  them steady until the next edge, which leaves the SoC
+``code_inv``, ``code_valid``,                        6.5 ns of setup and 0 ns of hold at the pads
+``code_eos``
+=============================== ========= ========== ========================================================
+
+The 6.5 ns on the way in belong to the SoC. Its clock to output, the board's
+skew between ``hst_clk`` and each line, and any edge slower than 0.5 ns must
+fit in them. The chip keeps 3.5 ns for itself, which is why the capture flops
+sit against the west and north pads. On the way back the chip uses 3.5 ns from
+the edge of ``code_clk`` at its pad, and the SoC gets the other 6.5 ns for the
+board's skew and its own setup. At its pads the chip guarantees only that
+the outputs do not change before the ``code_clk`` edge. A positive hold time at
+the SoC's flops, and any extra delay of the ``code_clk`` trace over the lines
+it clocks, must therefore be covered on the SoC side, for example by routing
+``code_clk`` no longer than the data lines.
+
+Note that ``code_credit`` is an input and is timed against ``hst_clk``, while
+``hst_credit`` is an output and is timed against ``code_clk``. The SoC
+receives everything the chip returns with ``code_clk``.
+
+Forwarded clock
+---------------
+
+``code_clk`` is ``hst_clk`` after the chip's hst_clk tree and an output pad of
+the same type and load as the data pads. The code-port flops hang under one
+buffer of that tree next to the ``code_clk`` driver, so the pad delays cancel
+and the data leaves in step with the clock, launched on one rising edge and
+meant for the next. The delay from ``hst_clk`` to ``code_clk`` is set by the
+layout and is not bounded by the specification. The SoC should therefore
+treat ``code_clk`` as a clock of its own at the same frequency and bring the
+returned signals into its ``hst_clk`` domain through a small FIFO or
+synchronizer.
+
+Bus-invert
+----------
+
+``code_inv`` is a ninth line of the code port. The chip sends a byte inverted
+whenever that toggles fewer data lines, so at most four of the eight data lines
+and ``code_inv`` switch at one edge, which keeps the simultaneous switching on
+the east pads low. The SoC recovers each byte as ``code_data`` XOR
+``{8{code_inv}}``. For example, after a reset of the link the byte 0xF8 goes
+out as 0x07 with ``code_inv`` = 1. The exact rule is in the interface
+document, section Bus-invert.
+
+Configuration ring
+==================
+
+The ring runs at 10 MHz, and the chip's segment is a 64-bit shift register
+between ``ring_si`` and ``ring_so``. Each port has 45% of the period each way.
+``ring_si`` and ``ring_ld`` may change 0 to 45 ns after a rising ``ring_clk``
+edge and must be steady for the 55 ns before the next one. ``ring_so`` changes
+0 to 55 ns after a rising edge, which leaves the next device in the chain 45 ns
+of setup before the following edge. ``ring_so`` is timed against ``ring_clk``
+at the chip's own pad, so the ring master must keep the skew of ``ring_clk``
+between neighbouring devices inside that margin.
+
+To write a configuration, the master shifts 64 bits in, MSB first, and then
+gives one edge with ``ring_ld`` = 1. That edge also captures the status word,
+which comes out on ``ring_so`` during the next 64 shifts. Reading the status
+therefore also rewrites the configuration, so the master shifts in the
+configuration it wants to keep. The fields of both words, and how a load
+reaches the core, are in the interface document, section Configuration ring.
+
+Power-up and reset
+==================
+
+The chip has three asynchronous, active-low reset pins. Each is applied at
+once and released through a synchronizer in each domain that it clears, so
+every clock must run while a reset is low. The minimum lengths below are those
+of the specification (section Resets, Minimum lengths). The cycle counts show
+the same time in each clock that the reset clears.
+
+============== ============ ========== ============ ============= =================================================
+Reset          Minimum low  clk cycles hst_clk      ring_clk      What sets the length
+                                       cycles       cycles
+============== ============ ========== ============ ============= =================================================
+``rst_n``      400 ns       48         40           4             Its clear of the ring's pending configuration
+                                                                  copy, 4 ring_clk cycles
+``hst_rst_n``  80 ns        9.6        8            not cleared   Its flush of the core and its snapshot of the
+                                                                  strip count, 8 cycles each of clk and hst_clk
+``ring_rst_n`` 400 ns       not        not cleared  4             Its own domain, and the core's acknowledge,
+                            cleared                               which must pass the ring's synchronizer
+============== ============ ========== ============ ============= =================================================
+
+The resets may overlap in any way and be released in any order. The one rule
+of order concerns the host link. It opens only when ``hst_rst_n`` has been low
+at some time since ``rst_n`` last fell, so every ``rst_n`` must be followed or
+overlapped by an ``hst_rst_n`` pulse, at power-up too.
+
+Power-up
+--------
+
+1. Bring up the supplies with all three resets low, ``test_mode`` at 00,
+   ``hst_valid`` and ``code_credit`` at 0 and ``ring_ld`` at 0.
+2. Start the three clocks and hold each reset low for at least its minimum
+   length with the clocks running.
+3. Release ``ring_rst_n``. The first two rising ``ring_clk`` edges after the
+   release are ignored, and the third is the first that shifts or loads. Shift
+   in the configuration and load it. This can be done before or after ``rst_n``
+   is released, because the core takes the ring's newest shadow registers for
+   its first strip in either case.
+4. Release ``rst_n`` and ``hst_rst_n`` in either order.
+5. Wait for the first ``hst_credit`` pulse, which is the link's ready signal.
+   It comes within 32 ``hst_clk`` cycles of the later of the two releases.
+   From the cycle after it, the SoC may send pixels and return code credits.
+
+The testbench powers up this way. It holds all three resets low for 400 ns,
+releases ``ring_rst_n`` 40 ns after a ``ring_clk`` edge, writes the
+configuration while ``rst_n`` is still low, and then releases ``rst_n`` and
+``hst_rst_n`` together or 200 ns apart in either order.
+
+Normal operation
+----------------
+
+A strip is 256 x 16 pixels, sent in macroblock order (the specification,
+section Pixel order), and its first pixel is marked by ``hst_sos``. The chip
+grants 16 pixel credits once the link is ready and then one for each pixel that
+the core takes. The coded strip comes back as one byte stream, whose last byte
+carries ``code_eos``. The strip's header carries the four quantizer
+parameters it was coded with, and the SoC adds the image header and the tile
+index. The chip codes at least 79 Mpixel/s while at most half the coefficients
+are nonzero and the strip fits the code port (the specification, section
+Throughput). The link itself carries 100 Mpixel/s as long as the SoC answers a
+credit within about 6 ``hst_clk`` cycles.
+
+Resets during operation
+-----------------------
+
+=============== ================================================== ================================================
+Reset alone     Host link and code port                            Core and ring
+=============== ================================================== ================================================
+``rst_n``       Both FIFOs are emptied and strips in flight are    The core restarts with no configuration, and
+                lost. The link stays closed (no credits granted,   the ring sends it the current shadow once the
+                pixels dropped, code credits ignored) until the    core is out of reset. Status bits 34 to 0 clear
+                next ``hst_rst_n``, because the SoC may still
+                hold credits from before
+``hst_rst_n``   Both FIFOs are emptied and the credits of both     Every strip not sent in full is discarded and
+                directions cleared. The code port idles with       its number recorded. The core keeps its
+                ``code_data`` and ``code_inv`` at 0. The first     configuration
+                ``hst_credit`` pulse after the release reopens
+                the link
+``ring_rst_n``  No effect                                          The ring's shift register, shadow and flags
+                                                                   return to their defaults. The core keeps its
+                                                                   configuration
+=============== ================================================== ================================================
 
 Changing the configuration
-==========================
+--------------------------
 
 A new configuration can be loaded at any time. It reaches the core within ten
-``ring_clk`` cycles and applies from the next strip whose first pixel arrives
-after that, for both passes of that strip. A strip already started keeps the
-configuration it began with. A second load while a transfer is still pending
-is remembered, and the newer shadow registers follow once the first transfer
-ends.
+``ring_clk`` cycles of the load edge and applies from the next strip whose
+first pixel arrives after that, for both passes of that strip. A strip already
+started keeps the configuration it began with. A second load while a transfer
+is still pending is remembered, and the newer shadow registers follow once the
+first transfer ends. A configuration that is overwritten before it could be
+sent is skipped.
 
 Recovering from a link fault
-============================
+----------------------------
 
-After a fault on the host link the SoC resets its own side and pulses
-``hst_rst_n``. The chip discards every strip whose last byte has not been sent,
-empties both FIFOs and clears the credits of both directions. The SoC then
-reads the status word through the ring, whose bits 15 to 0 give the number of
-the first discarded strip (counting from 0 at ``rst_n``), and sends the strips
-again from that one. A resent strip is coded exactly as the first strip after
-a reset, so the decoder needs no state from the discarded attempt.
+After a fault on the host link, the SoC resets its own side and pulses
+``hst_rst_n`` for at least 80 ns. The chip discards every strip whose last
+byte has not been sent, empties both FIFOs and clears the credits of both
+directions. The SoC then reads the status word through the ring. Its bits 15
+to 0 give the number of the first discarded strip, counted from 0 at
+``rst_n``, and the SoC sends the strips again from that one. A resent strip is
+coded exactly as the first strip after a reset, so the decoder needs nothing
+from the discarded attempt.
 
-``rst_n`` alone restarts the core and leaves the link closed until the next
-``hst_rst_n``, because the SoC may still hold credits from before.
-``ring_rst_n`` alone returns the ring to its defaults and leaves the core's
-configuration as it is.
+A pixel sent without a credit while the pixel FIFO is full is dropped and sets
+the status bit overrun. The strips that follow are then wrong until the next
+``hst_rst_n``, so the SoC should treat overrun as a link fault.
 
 Production test
 ===============
 
-Scan (``test_mode`` = 01) has three chains from ``scan_in[2:0]`` to
-``scan_out[2:0]``, with all clocks at 25 MHz during shift and the reset
-synchronizers bypassed. Memory BIST (``test_mode`` = 10) starts when ``rst_n``
-is released and runs March C- on all thirteen SRAMs in about 10,250 ``clk``
-cycles. ``scan_out[0]`` rises when it is done and ``scan_out[1]`` reports a
-failure, both held until the next reset. Read them only once done is high.
+Test pins and modes
+-------------------
+
+All test pins are on the south side, near ``clk`` and ``rst_n``. Pad
+positions count from the west end, as in the supply table.
+
+================= ===== ======== =====================================================
+Pin               Pad   Dir      Use
+================= ===== ======== =====================================================
+``test_mode[0]``  S8    in       Mode, changed only while ``rst_n`` is low
+``test_mode[1]``  S9    in       Mode, changed only while ``rst_n`` is low
+``scan_en``       S10   in       Shift (1) or capture (0) in scan mode, ignored in
+                                 every other mode
+``scan_in[0]``    S15   in       Chain 0
+``scan_in[1]``    S16   in       Chain 1
+``scan_in[2]``    S19   in       Chain 2
+``scan_out[0]``   S20   out      Chain 0, or BIST done
+``scan_out[1]``   S21   out      Chain 1, or BIST fail
+``scan_out[2]``   S22   out      Chain 2
+================= ===== ======== =====================================================
+
+============= ========= ========================================= ========================
+Mode          test_mode Clocks                                    ``scan_out[2:0]``
+============= ========= ========================================= ========================
+Functional    00        Functional periods                        000
+Scan shift    01        All three clock pads at 25 MHz, in phase  Chain ends
+              scan_en 1
+Scan capture  01        Functional periods or slower              000
+              scan_en 0
+Memory BIST   10        Functional periods                        {0, fail, done}
+Reserved      11        As 00                                     000
+============= ========= ========================================= ========================
+
+Scan chains
+-----------
+
+Every flop is a scan flop, and the layout stitches them by placement into three
+chains. Chains 0 and 1 split the ``clk`` flops into a west and an east half.
+Chain 2 runs through the ``hst_clk`` flops, then a lockup latch
+(``scan_lockup_2``, open while ``hst_clk`` is low) and then the ``ring_clk``
+flops. No chain ends on the first stage of a synchronizer.
+
+===== ============== =============== ===================== ======
+Chain In             Out             Clocks                Flops
+===== ============== =============== ===================== ======
+0     ``scan_in[0]`` ``scan_out[0]`` clk (west half)       5,239
+1     ``scan_in[1]`` ``scan_out[1]`` clk (east half)       5,240
+2     ``scan_in[2]`` ``scan_out[2]`` hst_clk, then         841
+                                     ring_clk
+===== ============== =============== ===================== ======
+
+The lengths are those of the layout of run make-signoff-2 (commit d2650e3), as
+given in the run record "Closure on the layout that make signoff builds". They
+follow the layout, and a new layout reports its own in the placement step's
+log. The chain order must be taken from the final netlist. The layout's repair
+may put an inverter in a link, so a bit can come out of ``scan_out``
+inverted, and the project's scan check traces every chain through the netlist
+for that reason.
+
+Scan protocol
+-------------
+
+1. With ``rst_n`` low, set ``test_mode`` to 01 and ``scan_en`` to 1. Then take
+   all three reset pins high. In mode 01 the reset pins reach every flop
+   directly, without their synchronizers, so the release needs no clock edge.
+   Keep them high through every shift, because a low reset pin holds its flops
+   cleared.
+2. Shift with ``clk``, ``hst_clk`` and ``ring_clk`` driven from one 25 MHz
+   source, in phase and at a 50% duty cycle. The lockup latch needs the common
+   phase, because chain 2 passes from ``hst_clk`` to ``ring_clk``. Drive
+   ``scan_in`` 0 to 12 ns after a rising edge and strobe ``scan_out`` between
+   28 ns after an edge and the next edge. A chain end is at ``scan_out`` as
+   soon as ``scan_en`` is high, so the first bit of an unload is strobed before
+   the first shift edge. A load takes as many edges as the longest chain, 5,240
+   at 40 ns or 210 us, and the shorter chains take padding bits first.
+3. Stop the clocks low and take ``scan_en`` low. It may change 0 to 12 ns after
+   the last rising edge and must be steady for the 28 ns before the first
+   capture edge.
+4. Capture with the clocks of the domains under test, one or more pulses at
+   the functional period (8.333 ns for ``clk``, 10 ns for ``hst_clk``, 100 ns
+   for ``ring_clk``) or slower. ``scan_out`` reads 000 with ``scan_en`` low.
+5. Stop the clocks low, take ``scan_en`` high under the same 12 ns and 28 ns
+   rule, and shift the captured state out while the next pattern goes in.
+
+In shift every clock gate is held open by the core's gated scan enable. In
+capture the gates follow their own enable flops, which the pattern loads.
+
+The capture mode is timed with the three clocks asynchronous, as in function,
+and paths between domains are timed only as bounded delays. A capture that
+pulses two domains must therefore treat the flops that receive a crossing as
+unknown, or pulse one domain per pattern. Note also that two clears still pass
+a synchronizer in mode 01: the flush of the core by ``hst_rst_n`` and the clear
+of the ring's pending copy by ``rst_n``. Their synchronizer flops are in the
+chains like any other.
+
+The project's scan check runs this protocol on the final netlist without
+delays. It flushes each chain, loads a pattern, captures with one edge on all
+three clocks together, unloads, and then writes and reads an SRAM word with
+``clk`` alone. It shows the order of pins and pulses, and the timing rests on
+the shift and capture modes of sign-off. Those modes hold ``scan_en``
+constant, so its changes between shift and capture are timed only by the
+layout's own constraints, which give the scan enable three core cycles
+(25 ns) to reach every flop.
+
+SRAMs in scan
+~~~~~~~~~~~~~
+
+The thirteen SRAMs are not in the chains. While ``scan_en`` is high in mode
+01, every select and enable of every macro is forced low, on both its
+functional and its BIST port, so a shift leaves the arrays intact and
+``A_BIST_EN`` steady. With ``scan_en`` low the macros see whatever the loaded
+state drives, so a capture can write and read them. A read needs two ``clk``
+pulses, because the macro reads at the first and the wrapper's read capture
+register takes the word at the second. The project's scan check writes a word
+through the quantizer's port in one capture and reads it back in the next.
+
+The array contents are unknown at power-up, so a pattern that reads a word
+must write it first. Patterns that access a macro should load the BIST enable
+register of the test access controller with 0, because the macro datasheet
+forbids an access in the cycle before or after a change of ``A_BIST_EN``.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all thirteen SRAMs at once, twice, with a solid
+and then an alternating data background.
+
+1. With ``rst_n`` low, set ``test_mode`` to 10.
+2. Run ``clk`` at 120 MHz and release ``rst_n``. The test starts at the
+   release.
+3. Poll ``scan_out[0]`` (done). It rises about 10,250 ``clk`` cycles (85 us)
+   after the release, 10,253 in the project's BIST check, and the interface
+   document sets a limit of 11,000 cycles.
+4. Read ``scan_out[1]`` (fail) once done is high. A 1 means that a fault was
+   found. ``scan_out[2]`` stays 0.
+
+Done and fail are sticky until the next ``rst_n`` and can also be read as
+status bits 32 and 33 through the ring. The two pins are timed to settle
+within 40 ns of a ``clk`` edge rather than within a core cycle, so fail should
+be strobed 40 ns or more after done is first seen high. The functional units
+are idle in this mode, though ``hst_credit`` may pulse up to 16 times.
+
+To leave BIST, hold ``rst_n`` low for at least 400 ns, set ``test_mode`` to 00
+and release it. Pulse ``hst_rst_n`` as well, because ``rst_n`` alone leaves the
+link closed.
+
+Known limitations
+=================
+
+This list stands as of the release. The status table in the project's README
+(section Status) is kept current and takes precedence.
+
+* The chip is signed off on the layout of run make-signoff-2. The hand-off
+  views are not yet built by ``make``.
+* The design holds 58,730 cells after synthesis, far above the plan's 31,000
+  and below the specification's limit of 62,000. The routed layout places
+  75,612 cells.
+* The clock-domain crossing check lists the reset bypass of scan mode as
+  "other" and does not verify it. The equivalence check is made with
+  ``scan_en`` at 0.
+* The scan and BIST checks on the final netlist run without delays. The
+  change of ``scan_en`` between shift and capture is not timed by sign-off.
+* The die carries no decoupling cells.
+* A strip coded near its budget at the coarse quantizer sets can stall the
+  coder for a few cycles, because the estimates run about 30% below the coded
+  size there. A budget above 41,386 bits a strip slows the chip to the rate of
+  the code port.
+* A macroblock with a component that has no LP or no HP symbols can take up to
+  4 cycles more than its nonzero count in pass two.
+* Changing ``test_mode`` while ``rst_n`` is high is not supported. The chip
+  recovers with ``rst_n``.
