@@ -191,6 +191,21 @@ the ``VDDARRAY!`` pins dropped from the VDD net::
 
 with exit status 1, while every other item passed.
 
+The layout picture
+------------------
+
+The earlier README picture read as if RAMs 1 and 2, and RAMs 3 and 4, were
+pairs around dark pin channels. It showed the floorplan that
+``flow/floorplan.tcl`` builds, but its labels misled: they were OpenROAD's
+instance names, clipped at the macro centres, and the dark strips are the two
+hard placement blockages (71.82 um tall, across both columns) between the backs
+of RAMs 1 and 2 and of RAMs 3 and 4. In the DEF the even RAMs are placed
+mirrored (MX) with their pins on the top edge and the odd RAMs in R0 with their
+pins on the bottom edge, so RAMs 0 and 1, 2 and 3, 4 and 5 face each other
+across the 272 um pin channels. The pictures are now drawn with labels of
+their own (bank, RAM, channel), and a second picture shows the array with the
+channel logic, the read capture flops and the read mux registers.
+
 Runs
 ----
 
