@@ -180,6 +180,13 @@ tops up the metal bins that the kit's fill leaves under 45% (commit d41f4cb).
 make-signoff-2 passed DRC with no marker (the 922 bond pad markers, which the
 deck does not count, aside), and LVS.
 
+On the previous flow's layout the fill raised the global densities from
+31.8% to 38.4% (Activ, at least 35%), 13.1% to 18.2% (GatPoly, 15%) and 34.0%
+to 36.0% (Metal2, 35%), and cleared the 22 window markers. Metal2 keeps less
+than one point over its global minimum, because the pad ring, a quarter of the
+die, is kept free of fill. The fill is not in the extracted parasitics, which
+come from the DEF, so its effect on timing is not counted.
+
 Unconnected supply
 ------------------
 
