@@ -94,9 +94,23 @@ gds: final
 	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh flow/fill.py" "$(FINAL_GDS)" flow/gds.sh
 
 # The whole sign-off run on the final layout, recorded in runs/signoff.csv, then the project's own checks
-signoff: gds picture
+signoff: gds picture views
 	@signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP); status=$$?; \
 	 $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+
+# Hand-off views of the final layout, each read back
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_INPUT ?= $(BUILD)/final
+
+.PHONY: views pinout
+
+views: gds
+	@VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR) LAYOUT="$(LAYOUT)" flow/views.sh
+
+# Pinout table from the final DEF, checked against the interface's order
+pinout: final
+	python3 flow/pinout.py --def $(FINAL_DEF) --pad-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	 --bondpad-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --interface doc/interface.rst --out doc/pinout.rst
 
 # Placed netlist against the RTL, scan held off
 eq: place
