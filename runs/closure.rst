@@ -255,5 +255,15 @@ power window     every SRAM accessed, 1.76 mW of 92.6 mW
 ================ ==========================================================
 
 Not run here: the kit's extra DRC rules (left out at this size, as a release
-does), and any check of the hand-off views, which ``make signoff`` does not
-build yet.
+does), and any check of the hand-off views, which ``make signoff`` did not
+build at that commit.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` on the same layout (its own output folder, eight
+threads, 52 minutes) gave ``SIGNOFF PASS pherkad_jxr: 30 passed``, with frozen,
+rebuilt, levels and faults not applicable and the kit's extra rules left out,
+as a release of over 10,000 cells does. ``make views`` and ``make pinout``
+(commit 89841a3, whose flow stages are those of d2650e3) then built the
+hand-off views from that layout and read each one back.
