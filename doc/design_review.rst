@@ -200,8 +200,10 @@ reading of the first routed layout and its sign-off run.
      - Placement builds every net of 1,000 loads or more as a tree of groups
        of eight, with a buffer at each group's centre, and keeps its two lower
        levels from the repairs. The fanout limit of 8 sets the tree's size at
-       about one buffer in seven loads, so the count fell little (1,728 and
-       875 buffers) while the depth fell to 14 and 25.
+       about one buffer in seven loads, so the counts fell little (1,728 and
+       875 buffers). The scan enable's depth fell from 30 to 14, and the
+       reset's stayed at 25 (23 before), from repair on the trees' top levels,
+       which is left open.
      - cell origins in the closure record, by ``flow/cell_origins.py``
    * - R22
      - The IR and EM results did not show that the judged window is the peak
