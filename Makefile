@@ -25,7 +25,7 @@ SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_
 
 STAGE = BUILD=$(BUILD) flow/stage.sh
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-LAYOUT_SCRIPTS = flow/settings.tcl flow/setup.tcl
+LAYOUT_SCRIPTS = flow/settings.tcl flow/setup.tcl flow/lefs.tcl
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
 FLOORPLAN_DB = $(BUILD)/floorplan/$(DESIGN_TOP).odb
@@ -129,7 +129,7 @@ check: place
 
 # Pictures of the routed chip and of the SRAM array
 picture: final
-	@$(STAGE) picture "$(FINAL_DEF) flow/picture.tcl flow/settings.tcl" \
+	@$(STAGE) picture "$(FINAL_DEF) flow/picture.tcl flow/settings.tcl flow/lefs.tcl" \
 	 "$(BUILD)/final/$(DESIGN_TOP).png $(BUILD)/final/$(DESIGN_TOP)_array.png" \
 	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
 

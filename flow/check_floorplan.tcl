@@ -42,11 +42,7 @@ foreach {- master} [regexp -all -inline -line {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s
 }
 
 # Placed design
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
-foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
+source [file join [file dirname [info script]] lefs.tcl]
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $::env(MACROS) { read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib }

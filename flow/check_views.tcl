@@ -42,12 +42,7 @@ proc port_slack {port kind} {
 
 switch $step {
 abstract {
-    set platform $::env(PLATFORM_DIR)
-    read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $platform/lef/sg13g2_stdcell.lef
-    read_lef $platform/lef/sg13g2_io.lef
-    read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
-    foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
+    source [file join [file dirname [info script]] lefs.tcl]
     read_def $input/$top.def
     set block [ord::get_db_block]
 
@@ -98,12 +93,7 @@ abstract {
 }
 netlist {
     # The netlist with supply pins, linked against the LEF views
-    set platform $::env(PLATFORM_DIR)
-    read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $platform/lef/sg13g2_stdcell.lef
-    read_lef $platform/lef/sg13g2_io.lef
-    read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
-    foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
+    source [file join [file dirname [info script]] lefs.tcl]
     read_verilog $views/${top}_pg.v
     link_design $top
     set block [ord::get_db_block]

@@ -1,6 +1,5 @@
 # Pictures of a stage's DEF, the chip and its SRAM array: openroad -no_init -exit flow/picture.tcl
 source [file join [file dirname [info script]] settings.tcl]
-set platform $::env(PLATFORM_DIR)
 set top $::env(DESIGN_TOP)
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
@@ -10,11 +9,7 @@ foreach kind $kinds {
     if {$kind ni {chip array}} { error "picture: PICTURE_KIND $kind is neither chip nor array" }
 }
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
-foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
+source [file join [file dirname [info script]] lefs.tcl]
 read_def $folder/$top.def
 set block [ord::get_db_block]
 

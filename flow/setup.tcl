@@ -13,11 +13,7 @@ proc run_hook {name} {
 }
 
 # Views
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
-foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
+source [file join [file dirname [info script]] lefs.tcl]
 
 # Cut resistances of the technology LEF (20 ohm on Via1 to Via4), before the platform's RC settings replace them
 set cut_ohms [dict create]

@@ -24,15 +24,11 @@ set corner [expr {$step eq "timing" ? $::env(VIEWS_CORNER) : "typical"}]
 if {![dict exists $corners $corner]} { error "views: no corner $corner" }
 
 # Cells, pads and macros
-read_lef $platform/lef/sg13g2_tech.lef
+source [file join [file dirname [info script]] lefs.tcl]
 set cut_ohms [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} { dict set cut_ohms [$layer getName] [$layer getResistance] }
 }
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/$::env(IO_BONDPAD_NAME).lef
-foreach macro $::env(MACROS) { read_lef $platform/lef/$macro.lef }
 
 # Liberty of this corner alone
 # With several corners loaded, a model of the fast corner takes the slow corner's clock latency and hides hold misses.
