@@ -16,6 +16,7 @@ first-routed        6ebdbd2 GDS [2]    +0.107    0         +0.101    0        0 
 first-signoff       6ebdbd2 sign-off   -0.086    -0.133    +0.094    0        22    the layout of first-routed, judged whole
 make-signoff-1      e66a07b sign-off   +0.045    0         +0.072    0        16    die 3033 um square, 58.9%, 73,313 cells
 make-signoff-2      d2650e3 sign-off   +0.050    0         +0.077    0        0     die 3033 um square, 59.1%, 75,612 cells
+release-bars        d2650e3 release    +0.050    0         +0.077    0        0     signoff --release on the layout of make-signoff-2
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
