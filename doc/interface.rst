@@ -326,13 +326,16 @@ Memory BIST     10        ignored    Functional periods                 {0, fail
 ``test_mode`` changes only while ``rst_n`` is low, and the code 11 behaves as
 00. ``scan_en`` may change at any time in mode 01 and is forced low inside the
 chip in the other modes. In mode 01 the reset pins drive all flops directly,
-without their synchronizers.
+without their synchronizers. Two clears are synchronous and still pass a
+synchronizer in mode 01: the flush of the core by ``hst_rst_n`` and the clear
+of the ring's pending copy by ``rst_n``.
 
 There are three scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 and 1 are in the ``clk`` domain, and chain 2 runs through the ``hst_clk``
 domain and then the ``ring_clk`` domain, with a lockup latch between the two.
-Their lengths are those of the stitched netlist (5,240, 5,240 and 841 flops in
-the first placement).
+Their lengths are those of the stitched netlist and follow the layout: the
+first placement had 5,240, 5,240 and 841 flops, and the integration notes
+give those of the released layout.
 
 Memory BIST starts when ``rst_n`` is released with ``test_mode`` = 10. It runs
 March C- on all thirteen SRAMs and raises done within 11,000 ``clk`` cycles.

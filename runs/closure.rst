@@ -176,7 +176,7 @@ The kit's fill script was tried for Activ and GatPoly on this die: flat, it
 grew past 30 GB and was stopped; in deep mode it had not finished after 40
 minutes. Its metal fill stays in the flow, run in place from the PDK, and
 ``flow/fill.py`` adds Activ and GatPoly patterns outside the cell outlines and
-tops up the metal bins that the kit's fill leaves under 45% (commit d41f4cb).
+tops up the metal bins that the kit's fill leaves under 45% (commit d95e76b).
 make-signoff-2 passed DRC with no marker (the 922 bond pad markers, which the
 deck does not count, aside), and LVS.
 
