@@ -61,9 +61,9 @@ largest current of the six.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from run make-signoff-2 (commit d2650e3), whose
-workload window is the halftone at the finest quantizer set with both passes
-running. The chip draws 92.6 mW there at the slow corner, 27.6 mW of it in the
+The figures below come from the release layout, run make-signoff-3 (commit
+6ab1e3d), whose workload window is the halftone at the finest quantizer set
+with both passes running. The chip draws 92.6 mW there at the slow corner, 27.6 mW of it in the
 pads, and 60 mA on each core rail. The static drop is 2.70 mV on VDD and
 2.35 mV on VSS (0.25% of 1.08 V), and 0.31% at 1.25 times that power, against
 the specification's 2%.
@@ -78,9 +78,12 @@ South  8.6 (S7), 9.4 (S17)       7.4 (S6), 8.0 (S18)
 ====== ========================= ========================
 
 The pad currents at the workload's power come from the project's EM check on
-the same run, which reads them from the drop analysis. No supply wire or via exceeds 53.2%
-of its DC current limit at 1.25 times the workload's power. The drop maps of
-both rails are in ``doc/images/drop_VDD.png`` and ``drop_VSS.png``.
+the same run, which reads them from the drop analysis. No supply wire or via
+exceeds 53.2% of its DC current limit at 1.25 times the workload's power,
+against the specification's 70%. The drop maps of
+both rails are in ``doc/images/drop_VDD.png`` and ``drop_VSS.png``, and the
+run record "IR drop and electromigration at the stated load" gives the worst
+current density of each layer and via type.
 
 Clocks
 ------
@@ -363,10 +366,10 @@ Chain In             Out             Clocks                Flops
                                      ring_clk
 ===== ============== =============== ===================== ======
 
-The lengths are those of the layout of run make-signoff-2 (commit d2650e3), as
-given in the run record "Closure on the layout that make signoff builds". They
-follow the layout, and a new layout reports its own in the placement step's
-log. The chain order must be taken from the final netlist. The layout's repair
+The lengths are those of the release layout, run make-signoff-3 (commit
+6ab1e3d), as given in the run record "Release 1.0: make-signoff-3 and the
+release bars". They follow the layout, and a new layout reports its own in
+the placement step's log. The chain order must be taken from the final netlist. The layout's repair
 may put an inverter in a link, so a bit can come out of ``scan_out``
 inverted, and the project's scan check traces every chain through the netlist
 for that reason.
@@ -464,8 +467,10 @@ Known limitations
 This list stands as of the release. The status table in the project's README
 (section Status) is kept current and takes precedence.
 
-* The chip is signed off on the layout of run make-signoff-2. The hand-off
-  views are not yet built by ``make``.
+* Release 1.0 is signed off on the layout of run make-signoff-3 (commit
+  6ab1e3d). ``make signoff`` builds the hand-off views from it and reads each
+  back. The kit's extra DRC rules were not run on that layout (they ran once,
+  on an earlier layout, and found nothing).
 * The design holds 58,730 cells after synthesis, far above the plan's 31,000
   and below the specification's limit of 62,000. The routed layout places
   75,612 cells.
