@@ -5,26 +5,26 @@ The first mutation check on the full RTL (commit a37002c) caught the bars'
 share but left four survivors. Each got a test or an argument; the draw and
 the design were left as they are.
 
-======================================== ======================================================
-Survivor                                 Outcome
-======================================== ======================================================
-rate control: ``if (qm_rvalid)`` case     Caught since be5bb60. Two strips added to the rate case
-match inverted (the backlog update)      make the backlog rule move every second macroblock to a
-                                         coarser set, and hstrst codes them end to end, failing
-                                         at strip 6, byte 317.
-coder: bit 0 of the ``WALK_HPWORDS``      Unobservable: it only changes the default arm, which the
-state constant                           unused walker states 5 to 7 select. A k-induction proof
-                                         shows the walker state stays in 0 to 4 after reset, and
-                                         fails on a variant that enters state 5.
-coefficient buffer: ``d_count`` never     Unobservable under the specification's rules: it differs
-reset                                    only while rst_n is low, when every reader is held in
-                                         reset, and the flush clears it on the first edge after.
-transform: ``collect_block != 15 ||       Unobservable at LANES = 2: the block-15 copy comes at
-dc_idle`` stuck at 1                     least 336 cycles after the second stage started, which
-                                         needs about 150. Over all ten runs 1,672 copies found the
-                                         second stage idle for 187 cycles or more. The guard matters
-                                         only at LANES = 4.
-======================================== ======================================================
+Rate control, ``if (qm_rvalid)`` case match inverted (the backlog update)
+   Caught since be5bb60. Two strips added to the rate case make the backlog
+   rule move every second macroblock to a coarser set, and hstrst codes them
+   end to end, failing at strip 6, byte 317.
+
+Coder, bit 0 of the ``WALK_HPWORDS`` state constant
+   Unobservable: it only changes the default arm, which the unused walker
+   states 5 to 7 select. A k-induction proof shows the walker state stays in
+   0 to 4 after reset, and fails on a variant that enters state 5.
+
+Coefficient buffer, ``d_count`` never reset
+   Unobservable under the specification's rules: it differs only while rst_n
+   is low, when every reader is held in reset, and the flush clears it on the
+   first edge after.
+
+Transform, ``collect_block != 15 || dc_idle`` stuck at 1
+   Unobservable at LANES = 2: the block-15 copy comes at least 336 cycles
+   after the second stage started, which needs about 150. Over all ten runs
+   1,672 copies found the second stage idle for 187 cycles or more. The guard
+   matters only at LANES = 4.
 
 After be5bb60 the check catches 28 of 30 mutants over all modules (bar 26)
 and 19 of 20 in control logic (bar 14), and the CI run of commit dd6a0d8 passed
