@@ -17,6 +17,8 @@ first-signoff       6ebdbd2 sign-off   -0.086    -0.133    +0.094    0        22
 make-signoff-1      e66a07b sign-off   +0.045    0         +0.072    0        16    die 3033 um square, 58.9%, 73,313 cells
 make-signoff-2      d2650e3 sign-off   +0.050    0         +0.077    0        0     die 3033 um square, 59.1%, 75,612 cells
 release-bars        d2650e3 release    +0.050    0         +0.077    0        0     signoff --release on the layout of make-signoff-2
+make-signoff-3      6ab1e3d sign-off   +0.050    0         +0.077    0        0     the release layout, figures equal to make-signoff-2
+release-1.0         6ab1e3d release    +0.050    0         +0.077    0        0     signoff --release on the layout of make-signoff-3
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -34,6 +36,8 @@ Records
 - First routed layout and whole sign-off run
 - Mutation check survivors
 - Closure on the layout that make signoff builds (make-signoff-1 and 2)
+- Release 1.0: make-signoff-3 and the release bars
+- IR drop and electromigration at the stated load (make-signoff-3)
 
 RTL freeze
 ----------

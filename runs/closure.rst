@@ -267,3 +267,11 @@ rebuilt, levels and faults not applicable and the kit's extra rules left out,
 as a release of over 10,000 cells does. ``make views`` and ``make pinout``
 (commit 89841a3, whose flow stages are those of d2650e3) then built the
 hand-off views from that layout and read each one back.
+
+make-signoff-3
+~~~~~~~~~~~~~~
+
+The release run, ``make signoff`` from a clean clone of commit 6ab1e3d on a
+new machine, gave SIGNOFF PASS with every figure equal to make-signoff-2, and
+the release bars passed on its layout. Its record is "Release 1.0:
+make-signoff-3 and the release bars".
