@@ -63,8 +63,8 @@ Supply current and drop
 
 The figures below come from the release layout, run make-signoff-3 (commit
 6ab1e3d), whose workload window is the halftone at the finest quantizer set
-with both passes running. The chip draws 92.6 mW there at the slow corner, 27.6 mW of it in the
-pads, and 60 mA on each core rail. The static drop is 2.70 mV on VDD and
+with both passes running. The chip draws 92.6 mW there at the slow corner,
+27.6 mW of it in the pads, and 60 mA on each core rail. The static drop is 2.70 mV on VDD and
 2.35 mV on VSS (0.25% of 1.08 V), and 0.31% at 1.25 times that power, against
 the specification's 2%.
 
@@ -80,9 +80,8 @@ South  8.6 (S7), 9.4 (S17)       7.4 (S6), 8.0 (S18)
 The pad currents at the workload's power come from the project's EM check on
 the same run, which reads them from the drop analysis. No supply wire or via
 exceeds 53.2% of its DC current limit at 1.25 times the workload's power,
-against the specification's 70%. The drop maps of
-both rails are in ``doc/images/drop_VDD.png`` and ``drop_VSS.png``, and the
-run record "IR drop and electromigration at the stated load" gives the worst
+against the specification's 70%. The drop maps of both rails are in
+``doc/images/drop_VDD.png`` and ``drop_VSS.png``, and the run record "IR drop and electromigration at the stated load" gives the worst
 current density of each layer and via type.
 
 Clocks
@@ -369,8 +368,8 @@ Chain In             Out             Clocks                Flops
 The lengths are those of the release layout, run make-signoff-3 (commit
 6ab1e3d), as given in the run record "Release 1.0: make-signoff-3 and the
 release bars". They follow the layout, and a new layout reports its own in
-the placement step's log. The chain order must be taken from the final netlist. The layout's repair
-may put an inverter in a link, so a bit can come out of ``scan_out``
+the placement step's log. The chain order must be taken from the final
+netlist. The layout's repair may put an inverter in a link, so a bit can come out of ``scan_out``
 inverted, and the project's scan check traces every chain through the netlist
 for that reason.
 

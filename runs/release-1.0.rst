@@ -16,7 +16,7 @@ flow stages and RTL are the same.
 Sign-off
 --------
 
-The run's summary, as printed::
+Lines of the run's summary, with the times left out::
 
     signoff 1.6d: pherkad_jxr (block, ihp-sg13g2)
     PASS  slack        78 of 78 items passed
