@@ -369,9 +369,9 @@ The lengths are those of the release layout, run make-signoff-3 (commit
 6ab1e3d), as given in the run record "Release 1.0: make-signoff-3 and the
 release bars". They follow the layout, and a new layout reports its own in
 the placement step's log. The chain order must be taken from the final
-netlist. The layout's repair may put an inverter in a link, so a bit can come out of ``scan_out``
-inverted, and the project's scan check traces every chain through the netlist
-for that reason.
+netlist. The layout's repair may put an inverter in a link, so a bit can come
+out of ``scan_out`` inverted, and the project's scan check traces every chain
+through the netlist for that reason.
 
 Scan protocol
 -------------
