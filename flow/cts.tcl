@@ -10,7 +10,8 @@ run_hook cts
 # Every clk sink is on the one tree, the SRAMs' A_CLK and A_BIST_CLK pins with the registers. The forwarded
 # code_clk leaves through the code_clk pad, which the tree reaches as a sink of hst_clk.
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW)
 
 # Forwarded clock on the code port's own leaf
 # The code_clk pad joins the leaf net that clocks most of the code port's output flops, so that the SoC's

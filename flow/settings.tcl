@@ -73,7 +73,10 @@ setting TNS_END_PERCENT 100
 
 # Clock tree
 setting CTS_CLUSTER_SIZE 8
-setting CTS_CLUSTER_DIAMETER 150
+setting CTS_CLUSTER_DIAMETER 300
+# Slew that the tree aims at on clock pins, at the slow corner. The libraries' own aim of 84 ps kept branches short and
+# the tree 13 levels deep, with buffers in series to balance them.
+setting CTS_MAX_SLEW 0.15
 setting CTS_MAX_SKEW 0.25
 setting CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 setting CODE_PORT_OUTPUTS {^(code_data|code_inv|code_valid|code_eos)(\[[0-9]+\])?$}
