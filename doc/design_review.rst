@@ -6,7 +6,8 @@ The plan was reviewed before design work against the statement of work alone,
 by working concrete cases through it. Every finding below was checked against
 the kit's data where it rests on a figure, and the specification carries the
 fix. R13 to R18 came from a second reading of the plan, and R19 to R22 from a
-reading of the first routed layout and its sign-off run.
+reading of the first routed layout and its sign-off run. R23 to R27 came from
+a review of the register clock gating of release 1.1 before its RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +215,68 @@ reading of the first routed layout and its sign-off run.
        the SRAMs' power from their Liberty's internal power tables.
      - power window table in the closure record, from the sign-off run's
        activity and power files
+   * - R23
+     - Register clock gating (release 1.1) as first planned gated each group
+       by its load enable alone. Rate control clears the estimate sums of a
+       quantizer map half on the strip decision (``rc_done``) while pass one
+       writes the other half, so that gate is closed and the clear is lost:
+       from the third strip on, the sums add onto the first strip's (about
+       40,000) and the set choice departs from the model. Pass one's running
+       sums lose their reset to 53 on ``clk_flush`` in the same way, so a strip
+       resent after ``hst_rst_n`` in mid-macroblock codes differently.
+     - high
+     - Each gate's enable is the group's load enable or the flush or any
+       clear that must reach it, and the clear's priority stays inside the
+       register. Every gated group is listed with its enable in the
+       specification.
+     - workload (16 strips), hstrst and resets_random runs of the bench
+   * - R24
+     - The plan allowed a few hundred picoseconds for the gate's early clock.
+       On the release 1.0 tree a gate's CLK pin leads its registers by 0.48 ns
+       at the median and 0.82 ns at worst at the slow corner, and the gate's
+       own setup is up to 0.37 ns, so an enable needs up to about 1.2 ns more
+       than the same logic into a flop. An enable that comes from another
+       module in the same cycle can't be computed a cycle early in place.
+     - medium
+     - Every enable was timed at its gate after the clock tree stage before
+       the change was kept: the worst has 1.55 ns of setup slack (adaptive
+       scan, coded-block flags), so none is registered a cycle ahead. The
+       quantizer's queue and word assembly, whose load condition ends the
+       drain path, are gated on any ring buffer being full, which comes
+       straight from flops, and keep their load muxes.
+     - sign-off slack, gating checks at every gate in func and capture at
+       both corners
+   * - R25
+     - The plan did not state its gain against the 7.62 mW that the goal asks.
+       About 430 of the quantizer's pipeline flops load under ``!clk_flush``
+       alone, so their gate would always be open, and the adaptive scan's
+       nonzero map loads one bit at a time, so gating groups of eight sharing
+       one enable leaves it out. The halftone window is paced by the code
+       port, so the coder's pipeline still loads in about 45% of cycles.
+     - medium
+     - The quantizer's pipeline stages are gated by their stage valid bits,
+       and the nonzero map and coded-block flags by parity and component,
+       with the per-bit select kept. The power record splits release 1.0's
+       92.62 mW by unit before the change and gives the gain after it.
+     - sign-off power against the specification's 85.0 mW; the power record
+   * - R26
+     - ``sg13g2_slgcp_1`` is the kit's only gate with a test enable and is
+       weak: its output edge reaches the 150 ps clock-pin limit at about
+       35 fF, which eight flops and 100 um of wire exceed.
+     - low
+     - The tree builder puts a buffer below every gate (it builds a tree on
+       each gated net), so no gate drives registers directly.
+     - sign-off clocks and electrical
+   * - R27
+     - The equivalence check compares the netlist with the gated RTL, so a lost
+       clear or a wrong enable in the RTL is in both and passes. The mutant
+       draw also moves, since it comes from the expressions' text.
+     - medium
+     - The bench compares every strip bit for bit with the model's vectors in
+       all runs. Release 1.0's RTL is compared with release 1.1's module by
+       module, clock gates modelled, scan enable at 0, by a bounded proof from
+       reset. Mutants ran again and new survivors are listed.
+     - RTL-to-RTL bounded proof of the five modules; mutants
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and
