@@ -633,6 +633,53 @@ of skew. The tool reports 584 ps of skew on hst_clk, but the 39 registers on
 host-link ports lie within 67 ps (slow) and 25 ps (fast) of their mean, well
 inside the 300 ps that we ask.
 
+Register clock gating
+---------------------
+
+A register group of eight or more flops that loads under one enable gets its
+clock through a ``jxr_icg``, and then loads on every edge of that gated clock.
+The FIFOs and the transform did this from the start. Release 1.1 extends it to
+the quantizer, the adaptive scan, the entropy coder, rate control and pass one,
+where release 1.0 held about 5,900 flops in feedback muxes that were clocked on
+every edge while they rarely loaded (the power record "Power at the peak
+workload" gives the split). The chip then has 270 gates, and 8,409 of
+its 11,320 flops sit behind one.
+
+Three rules keep the gated registers cycle-exact with the ungated ones:
+
+- A gate's enable is the group's load condition or the flush or any clear
+  that must reach the group. Rate control's estimate sums, for example, are
+  cleared by the strip decision while pass one writes the other half of the
+  map, so their gate opens on either.
+- Every enable must settle before the rising edge at the gate, whose clock
+  comes up to about 0.8 ns ahead of its registers' at the slow corner. All
+  enables meet that with over 1.5 ns to spare, so none is registered a cycle
+  early. The quantizer's queue and word assembly, whose load condition ends
+  its drain path, are gated on any ring buffer being full, which comes from
+  flops, and keep their load muxes.
+- Asynchronous resets are unchanged, so a reset acts with the gate closed.
+
+The gate's test enable is the core's gated scan enable, which is high only in
+scan shift, so the chains shift through gated registers and capture and BIST
+see the functional enables. The tree builder buffers below every gate, so no
+gate drives registers directly.
+
+============ ===== ===== ======================================================================
+Module       Gates Flops Groups and their enables
+============ ===== ===== ======================================================================
+jxr_quant    70    1,820 ring buffer slots and their tags by lane writes, ring order by block
+                         completion, pipeline stages by stage valid, read return tags, input
+                         word, parameters per parity, port and side outputs by read or write,
+                         queue and assembly while a ring buffer is full
+jxr_ascan    15    1,020 scan order and counts per component, nonzero map and coded-block flags
+                         per parity and component
+jxr_vlc      24    1,398 token queue per entry (word and token), walker loads, each pipeline
+                         stage by its move, output word, contexts on their updates or flush
+jxr_rc       12    380   configuration copy, slot per parity, estimate and activity sums per
+                         half (with the strip decision's clear), backlog, bias, pick state
+jxr_pass1    4     226   running sums (with flush), map write data, held estimates
+============ ===== ===== ======================================================================
+
 Host link timing
 ----------------
 
