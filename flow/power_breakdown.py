@@ -14,7 +14,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
 from cell_origins import origin, read_netlist  # noqa: E402
 
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl\w+)$")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl[hl]\w+)$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d$")
 
 
