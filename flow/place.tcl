@@ -306,6 +306,74 @@ foreach net [$block getNets] {
 # Electrical repair
 estimate_parasitics -placement
 repair_design
+
+# Shared tie cells at the macro pins
+# Repair gives every tied macro pin a tie cell of its own, about 1,690 on the bit masks and delay pins of the
+# thirteen SRAMs. Here the pins of one macro that are tied alike are taken along its edge in groups of up to
+# TIE_FANOUT within TIE_SPAN um, and each group gets one tie cell in the row in front of its middle. The shared
+# nets are dont_touch, so that later repairs do not part them again.
+proc tie_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::tie_masters} { incr count }
+    }
+    return $count
+}
+set tie_ports [dict create {*}$::env(TIEHI_CELL_AND_PORT) {*}$::env(TIELO_CELL_AND_PORT)]
+set tie_masters [dict keys $tie_ports]
+set ties_before [tie_cell_count]
+set span [expr {round($::env(TIE_SPAN) * $dbu)}]
+set macro_ties 0
+foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }] {
+    set tied [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters} continue
+        set box [$iterm getBBox]
+        dict lappend tied [[[$driver getInst] getMaster] getName] \
+            [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    dict for {master pins} $tied {
+        set groups {}
+        set group {}
+        foreach pin [lsort -integer -index 0 $pins] {
+            if {[llength $group] == $::env(TIE_FANOUT) || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $pin
+        }
+        lappend groups $group
+        foreach group $groups {
+            set name "macro_tie_[incr macro_ties]"
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            [$tie findITerm [dict get $tie_ports $master]] connect $net
+            set x 0.0
+            set y 0.0
+            foreach pin $group {
+                lassign $pin px py iterm
+                set x [expr {$x + $px / double([llength $group])}]
+                set y [expr {$y + $py / double([llength $group])}]
+                set old [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+                set loads [lmap other [$old getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+                if {![llength $loads] && ![llength [$old getBTerms]]} {
+                    set driver [$old getFirstOutput]
+                    if {$driver ne "NULL"} { odb::dbInst_destroy [$driver getInst] }
+                    odb::dbNet_destroy $old
+                }
+            }
+            place_locked $tie [expr {round($x)}] [expr {round($y)}]
+            set_dont_touch [get_nets [$net getName]]
+        }
+    }
+}
+puts "place: $ties_before tie cells after repair, [tie_cell_count] with $macro_ties shared at the macro pins"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -343,8 +411,9 @@ puts $summary "hold_wns_fast all [worst_slack -min -corner fast]"
 puts $summary "setup_tns_slow [total_negative_slack -max -corner slow]"
 puts $summary "hold_tns_fast [total_negative_slack -min -corner fast]"
 
-# Hold cells in front of the SRAM inputs, and cell density in the SRAM channels
+# Hold cells in front of the SRAM inputs, tie cells, and cell density in the SRAM channels
 report_hold_cells $before $summary
+puts $summary "tie_cells [tie_cell_count] ($ties_before before sharing at the macro pins)"
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set lower {}
 set upper {}

@@ -70,6 +70,9 @@ setting READ_MUX_REGISTERS {u_core.u_cbuf.q_rdata* u_core.u_cbuf.c_rdata* u_core
 setting HOLD_SLACK_MARGIN 0.1
 setting SETUP_SLACK_MARGIN 0.0
 setting TNS_END_PERCENT 100
+# Macro pins tied to one value share a tie cell, up to the cells' fanout limit and within a span along the edge.
+setting TIE_FANOUT 8
+setting TIE_SPAN 40
 
 # Clock tree
 setting CTS_CLUSTER_SIZE 8
