@@ -229,6 +229,143 @@ dict for {name channels} $owners {
 }
 puts "place: $pulled cells of the write packing pulled into their own channel"
 
+# Spare cells
+# Groups of the gates that a metal fix usually needs stand on a grid of SPARE_PITCH um over the rows that logic may
+# use, and one more group goes beside any cell that is still farther than SPARE_REACH um from all of them. Their
+# inputs are tied low, up to TIE_FANOUT on one tie cell, and their outputs are open. The gates are dont_touch. The
+# flop is not, because the clock tree builder stops on a dont_touch flop; its clock pin is on a tie net, so the tree
+# and the repairs pass it by. The chains were stitched above, so no spare joins them.
+# A group spreads over a few rows, so its site keeps 20 um from the hard blockages. The soft one over the gap
+# between the columns takes repair buffers, so it takes spares too.
+proc open_segments {clearance width} {
+    set block [ord::get_db_block]
+    set cuts {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend cuts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spans [list [list [$box xMin] [$box xMax]]]
+        foreach cut $cuts {
+            lassign $cut cut_xl cut_yl cut_xh cut_yh
+            if {$cut_yl >= [$box yMax] || $cut_yh <= [$box yMin]} continue
+            set left {}
+            foreach span $spans {
+                lassign $span low high
+                if {$cut_xl > $low} { lappend left [list $low [expr {min($high, $cut_xl)}]] }
+                if {$cut_xh < $high} { lappend left [list [expr {max($low, $cut_xh)}] $high] }
+            }
+            set spans $left
+        }
+        foreach span $spans {
+            lassign $span low high
+            if {$high - $low >= $width} { lappend segments [list $low $high [$box yMin] [$box yMax]] }
+        }
+    }
+    return $segments
+}
+set segments [open_segments [expr {20 * $dbu}] [expr {10 * $dbu}]]
+proc spare_site {x y} {
+    set best {}
+    foreach segment $::segments {
+        lassign $segment xl xh yl yh
+        set sx [expr {min(max($x, $xl), $xh)}]
+        set sy [expr {min(max($y, $yl), $yh)}]
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $sx $sy] }
+    }
+    lrange $best 1 2
+}
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set ::spare_buckets [dict create]
+set sites {}
+proc add_spare_site {x y} {
+    lappend ::sites [list $x $y]
+    dict lappend ::spare_buckets [list [expr {int($x / $::reach)}] [expr {int($y / $::reach)}]] [list $x $y]
+}
+proc spare_distance {x y} {
+    set nearest 1e12
+    set column [expr {int($x / $::reach)}]
+    set row [expr {int($y / $::reach)}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {![dict exists $::spare_buckets $key]} continue
+            foreach site [dict get $::spare_buckets $key] {
+                set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+            }
+        }
+    }
+    return $nearest
+}
+
+set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
+for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+        lassign [spare_site $x $y] sx sy
+        if {abs($sx - $x) <= $pitch / 2 && abs($sy - $y) <= $pitch / 2} { add_spare_site $sx $sy }
+    }
+}
+set on_grid [llength $sites]
+# Points every 50 um along every fourth row stand for the cells, repair buffers included, that may come there.
+set step [expr {50 * $dbu}]
+set points {}
+set index 0
+foreach segment [open_segments 0 0] {
+    lassign $segment xl xh yl yh
+    if {[incr index] % 4} continue
+    for {set x $xl} {$x < $xh + $step} {incr x $step} { lappend points [list [expr {min($x, $xh)}] [expr {($yl + $yh) / 2}]] }
+}
+foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+    lassign $point x y
+    if {[spare_distance $x $y] <= $reach} continue
+    lassign [spare_site $x $y] sx sy
+    if {hypot($sx - $x, $sy - $y) <= $reach} { add_spare_site $sx $sy }
+}
+
+set db [ord::get_db]
+set tie_low [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
+set spare_area 0.0
+set spare_cells 0
+set spare_ties 0
+set spare_groups 0
+foreach site $sites {
+    lassign $site x y
+    set group [incr spare_groups]
+    set inputs {}
+    set gates {}
+    foreach name $::env(SPARE_CELLS) {
+        set master [$db findMaster $name]
+        set inst [odb::dbInst_create $block $master "spare_${group}_[string map {sg13g2_ {}} $name]"]
+        place_locked $inst $x $y
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} { lappend inputs $iterm }
+        }
+        if {![regexp {df} $name]} { lappend gates $inst }
+        set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        incr spare_cells
+    }
+    for {set first 0} {$first < [llength $inputs]} {incr first $::env(TIE_FANOUT)} {
+        set index [expr {$first / $::env(TIE_FANOUT)}]
+        set tie [odb::dbInst_create $block [$db findMaster $tie_low] "spare_${group}_tie_$index"]
+        set net [odb::dbNet_create $block "spare_${group}_low_$index"]
+        [$tie findITerm $tie_port] connect $net
+        foreach iterm [lrange $inputs $first [expr {$first + $::env(TIE_FANOUT) - 1}]] { $iterm connect $net }
+        place_locked $tie $x $y
+        set_dont_touch [get_nets [$net getName]]
+        set spare_area [expr {$spare_area + [[$tie getMaster] getWidth] * double([[$tie getMaster] getHeight]) / ($dbu * $dbu)}]
+        incr spare_ties
+    }
+    foreach inst $gates { set_dont_touch [get_cells [$inst getName]] }
+}
+puts [format "place: %d spare groups (%d on the grid), %d cells and %d tie cells, %.0f um2" \
+          $spare_groups $on_grid $spare_cells $spare_ties $spare_area]
+
 # Trees for the scan enable and the core reset
 # Each of these nets reaches thousands of flops, and repair alone buffers them as long chains (30 cells deep on
 # the reset's recovery path). Here the loads are split in halves across their wider spread until each group
@@ -411,9 +548,33 @@ puts $summary "hold_wns_fast all [worst_slack -min -corner fast]"
 puts $summary "setup_tns_slow [total_negative_slack -max -corner slow]"
 puts $summary "hold_tns_fast [total_negative_slack -min -corner fast]"
 
-# Hold cells in front of the SRAM inputs, tie cells, and cell density in the SRAM channels
+# Hold cells in front of the SRAM inputs, tie cells, spares, and cell density in the SRAM channels
 report_hold_cells $before $summary
-puts $summary "tie_cells [tie_cell_count] ($ties_before before sharing at the macro pins)"
+puts $summary "tie_cells [tie_cell_count] ($spare_ties of them at spares, $ties_before before sharing at the macro pins)"
+puts $summary "spare_groups $spare_groups"
+puts $summary "spare_cells $spare_cells"
+puts $summary [format "spare_area_um2 %.0f" $spare_area]
+set farthest 0.0
+set beyond 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isBlock] || [string match spare_* [$inst getName]]} continue
+    lassign [scan_center $inst] x y
+    set distance [spare_distance $x $y]
+    if {$distance > $reach} {
+        set distance [tcl::mathfunc::min {*}[lmap site $sites { expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])} }]]
+        incr beyond
+    }
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts $summary [format "spare_reach_um %.1f, %d cells beyond %s um" [expr {$farthest / $dbu}] $beyond $::env(SPARE_REACH)]
+set listing [open $reports/spares.txt w]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    puts $listing [format "%-24s %-16s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $listing
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set lower {}
 set upper {}

@@ -73,6 +73,10 @@ setting TNS_END_PERCENT 100
 # Macro pins tied to one value share a tie cell, up to the cells' fanout limit and within a span along the edge.
 setting TIE_FANOUT 8
 setting TIE_SPAN 40
+# Spare groups for metal fixes: one within SPARE_REACH um of every logic cell
+setting SPARE_CELLS {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21o_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbp_1}
+setting SPARE_PITCH 200
+setting SPARE_REACH 150
 
 # Clock tree
 setting CTS_CLUSTER_SIZE 8
