@@ -86,6 +86,10 @@ proc snapshot {} {
 # meets a cell that is new, moved or changed, with antenna repair; returns the count of those nets
 proc reroute_changes {} {
     set block [ord::get_db_block]
+    set changed [lmap inst [$block getInsts] {
+        expr {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [cell_state $inst] ? [continue] : $inst}
+    }]
+    incr ::decaps_cleared [clear_decaps $changed]
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::placed [$inst getName]]} continue
@@ -120,7 +124,9 @@ proc reroute_changes {} {
     set ::antennas [check_antennas -report_file $::reports/antenna.rpt]
     for {set round 0} {$::antennas > 0 && $round < 3} {incr round} {
         global_route -start_incremental
+        set before [instance_names]
         repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+        incr ::decaps_cleared [clear_decaps [new_instances $before]]
         detailed_placement
         global_route -end_incremental
         detailed_route -output_drc $::reports/drc.rpt -verbose 1
@@ -129,6 +135,7 @@ proc reroute_changes {} {
     global_connect
     return [dict size $touched]
 }
+set decaps_cleared 0
 snapshot
 global_route -start_incremental
 
@@ -264,6 +271,7 @@ puts $summary "delay_cells_removed [llength $trimmed]"
 puts $summary "useful_skew_buffers $skewed"
 puts $summary "macro_pin_buffers $pin_buffers"
 puts $summary "nets_routed_again $rerouted + $electrical"
+puts $summary "decap_cells_cleared $decaps_cleared"
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
 close $summary

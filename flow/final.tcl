@@ -6,7 +6,7 @@ set reports $build/final/reports
 file mkdir $reports
 run_hook final
 
-# Fill cells in every gap of the rows
+# Fill cells in the gaps that the decap cells leave
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

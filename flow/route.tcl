@@ -20,7 +20,9 @@ set antennas [check_antennas -report_file $reports/antenna_first.rpt]
 set round 0
 while {$antennas > 0 && $round < 3} {
     global_route -start_incremental
+    set before [instance_names]
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    clear_decaps [new_instances $before]
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/drc.rpt -verbose 1

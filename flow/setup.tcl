@@ -109,6 +109,45 @@ proc instance_names {} {
     return $names
 }
 
+proc new_instances {before} {
+    lmap inst [[ord::get_db_block] getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }
+}
+
+# Decap cells fill the row gaps before detailed routing. A step after it that adds or changes cells takes out the
+# decap cells within DECAP_CLEARANCE um of each, so that legalization finds room there, and fill takes the rest
+# of the room at the end.
+proc clear_decaps {insts} {
+    set block [ord::get_db_block]
+    set reach [expr {round($::env(DECAP_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} { dict lappend rows [[$inst getBBox] yMin] $inst }
+    }
+    set cleared 0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set xl [expr {[$box xMin] - $reach}]
+        set xh [expr {[$box xMax] + $reach}]
+        set yl [expr {[$box yMin] - $reach}]
+        set yh [expr {[$box yMax] + $reach}]
+        dict for {y decaps} $rows {
+            if {$y < $yl - [$box dy] || $y > $yh} continue
+            set kept {}
+            foreach decap $decaps {
+                set other [$decap getBBox]
+                if {[$other xMax] > $xl && [$other xMin] < $xh && [$other yMax] > $yl && [$other yMin] < $yh} {
+                    odb::dbInst_destroy $decap
+                    incr cleared
+                } else {
+                    lappend kept $decap
+                }
+            }
+            dict set rows $y $kept
+        }
+    }
+    return $cleared
+}
+
 # Hold cells added since the names in before, and those of them that drive an SRAM pin
 proc report_hold_cells {before summary} {
     set hold_cells 0
