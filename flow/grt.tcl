@@ -34,15 +34,18 @@ global_connect
 set overflow [route_globally $reports/congestion.rpt]
 
 # Decap cells
-# Every row gap outside the hard blockages takes decap cells, the largest first. Gaps too narrow for one are left
-# to the fill cells of the final stage, and to cells that the ECO adds.
+# Every row gap outside the hard blockages takes decap cells, the largest first, and plain fill where no decap cell
+# fits. The routed repair lays fill of the kinds that it finds in the rows, and stopped on one-site gaps when
+# these held decap cells alone.
+proc by_width {names} {
+    lsort -integer -decreasing -index 0 [lmap name $names {
+        set master [[ord::get_db] findMaster $name]
+        list [$master getWidth] $master
+    }]
+}
 proc insert_decaps {} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
-    set masters [lsort -integer -decreasing -index 0 [lmap name $::env(DECAP_CELLS) {
-        set master [$db findMaster $name]
-        list [$master getWidth] $master
-    }]]
+    set masters [concat [by_width $::env(DECAP_CELLS)] [by_width $::env(FILL_CELLS)]]
     set taken [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
@@ -69,8 +72,9 @@ proc insert_decaps {} {
             set x [expr {[$box xMin] + ($cursor - [$box xMin] + $site - 1) / $site * $site}]
             foreach item $masters {
                 lassign $item width master
+                set prefix [expr {[$master getName] in $::env(DECAP_CELLS) ? "DECAP" : "FILL"}]
                 while {$x + $width <= $low} {
-                    set inst [odb::dbInst_create $block $master "DECAP_[incr count]"]
+                    set inst [odb::dbInst_create $block $master "${prefix}_[incr count]"]
                     $inst setOrient [$row getOrient]
                     $inst setLocation $x [$box yMin]
                     $inst setPlacementStatus FIRM
@@ -84,7 +88,7 @@ proc insert_decaps {} {
 }
 set decaps [insert_decaps]
 global_connect
-puts "grt: $decaps decap cells"
+puts "grt: $decaps decap and fill cells"
 
 # Decap cells by region of the floorplan
 # Regions follow the coefficient SRAMs: the bands west, east, south and north of the array (the quantizer map

@@ -96,7 +96,7 @@ setting GRT_LAYER_ADJUSTMENTS {Metal2-TopMetal2 0.0}
 # gives their capacitance, so the figures are those of the kit's SPICE netlists on its typical models at 1.2 V.
 setting DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
 setting DECAP_FARADS {sg13g2_decap_8 35.5e-15 sg13g2_decap_4 17.9e-15}
-# Cells added or resized after detailed routing clear the decap cells within this many um for their room.
+# Cells added or resized after detailed routing clear the decap and fill cells within this many um for their room.
 setting DECAP_CLEARANCE 15
 setting ANTENNA_CELL sg13g2_antennanp
 setting ANTENNA_MARGIN 10
@@ -121,5 +121,6 @@ setting ECO_SKEW_CELL sg13g2_buf_2
 setting ECO_SKEW_BUFFERS 3
 
 # Fill
-# Plain fill in the gaps that the decap cells leave. Decap cells placed after routing break Metal1 spacing (M1.b).
+# Plain fill where no decap cell fits, and where cells added after routing left room. Decap cells placed after
+# routing break Metal1 spacing (M1.b).
 setting FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -113,15 +113,16 @@ proc new_instances {before} {
     lmap inst [[ord::get_db_block] getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }
 }
 
-# Decap cells fill the row gaps before detailed routing. A step after it that adds or changes cells takes out the
-# decap cells within DECAP_CLEARANCE um of each, so that legalization finds room there, and fill takes the rest
-# of the room at the end.
+# Decap and fill cells fill the row gaps before detailed routing. A step after it that adds or changes cells takes
+# out those within DECAP_CLEARANCE um of each, so that legalization finds room there, and plain fill takes what
+# is left of the room at the end.
 proc clear_decaps {insts} {
     set block [ord::get_db_block]
     set reach [expr {round($::env(DECAP_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+    set spacers [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
     set rows [dict create]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} { dict lappend rows [[$inst getBBox] yMin] $inst }
+        if {[[$inst getMaster] getName] in $spacers} { dict lappend rows [[$inst getBBox] yMin] $inst }
     }
     set cleared 0
     foreach inst $insts {
