@@ -125,9 +125,14 @@ proc reroute_changes {} {
     for {set round 0} {$::antennas > 0 && $round < 3} {incr round} {
         global_route -start_incremental
         set before [instance_names]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} { odb::dbInst_destroy $inst }
+        }
         repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
         incr ::decaps_cleared [clear_decaps [new_instances $before]]
         detailed_placement
+        filler_placement -prefix FILL_ $::env(FILL_CELLS)
+        global_connect
         global_route -end_incremental
         detailed_route -output_drc $::reports/drc.rpt -verbose 1
         set ::antennas [check_antennas -report_file $::reports/antenna.rpt]
