@@ -70,6 +70,13 @@ setting READ_MUX_REGISTERS {u_core.u_cbuf.q_rdata* u_core.u_cbuf.c_rdata* u_core
 setting HOLD_SLACK_MARGIN 0.1
 setting SETUP_SLACK_MARGIN 0.0
 setting TNS_END_PERCENT 100
+# Macro pins tied to one value share a tie cell, up to the cells' fanout limit and within a span along the edge.
+setting TIE_FANOUT 8
+setting TIE_SPAN 40
+# Spare groups for metal fixes: one within SPARE_REACH um of every logic cell
+setting SPARE_CELLS {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21o_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbp_1}
+setting SPARE_PITCH 200
+setting SPARE_REACH 150
 
 # Clock tree
 setting CTS_CLUSTER_SIZE 8
@@ -88,6 +95,12 @@ setting CODE_PORT_HOLD_SPAN 0.08
 # Global routing counts every free track. With a share kept back on Metal2 and Metal3 it left a few gcells over
 # capacity in the middle channel, under the rail vias of the TopMetal1 straps, which detailed routing cleared.
 setting GRT_LAYER_ADJUSTMENTS {Metal2-TopMetal2 0.0}
+# Decap cells in the row gaps before detailed routing, the largest first. Neither Liberty nor the kit's data sheet
+# gives their capacitance, so the figures are those of the kit's SPICE netlists on its typical models at 1.2 V.
+setting DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
+setting DECAP_FARADS {sg13g2_decap_8 35.5e-15 sg13g2_decap_4 17.9e-15}
+# Cells added or resized after detailed routing clear the decap and fill cells within this many um for their room.
+setting DECAP_CLEARANCE 15
 setting ANTENNA_CELL sg13g2_antennanp
 setting ANTENNA_MARGIN 10
 # Slew and load limits are repaired with room for sign-off's maximum-RC extraction.
@@ -111,5 +124,6 @@ setting ECO_SKEW_CELL sg13g2_buf_2
 setting ECO_SKEW_BUFFERS 3
 
 # Fill
-# Plain fill cells only, because the kit's decap cells break Metal1 spacing (M1.b).
+# Plain fill where no decap cell fits, and where cells added after routing left room. Decap cells placed after
+# routing break Metal1 spacing (M1.b).
 setting FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
