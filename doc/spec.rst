@@ -642,7 +642,7 @@ The FIFOs and the transform did this from the start. Release 1.1 extends it to
 the quantizer, the adaptive scan, the entropy coder, rate control and pass one,
 where release 1.0 held about 5,900 flops in feedback muxes that were clocked on
 every edge while they rarely loaded (the power record "Power at the peak
-workload" gives the split). The chip then has 270 gates, and 8,409 of
+workload" gives the split). The chip then has 269 gates, and 8,360 of
 its 11,320 flops sit behind one.
 
 Three rules keep the gated registers cycle-exact with the ungated ones:
@@ -658,6 +658,9 @@ Three rules keep the gated registers cycle-exact with the ungated ones:
   its drain path, are gated on any ring buffer being full, which comes from
   flops, and keep their load muxes.
 - Asynchronous resets are unchanged, so a reset acts with the gate closed.
+  Rate control's configuration copy stays on its load mux. Gated, it held
+  a value from a random start past reset in the bench's random-start run,
+  and the first strip took a wrong configuration (see the power record).
 
 The gate's test enable is the core's gated scan enable, which is high only in
 scan shift, so the chains shift through gated registers and capture and BIST
@@ -675,8 +678,8 @@ jxr_ascan    15    1,020 scan order and counts per component, nonzero map and co
                          per parity and component
 jxr_vlc      24    1,398 token queue per entry (word and token), walker loads, each pipeline
                          stage by its move, output word, contexts on their updates or flush
-jxr_rc       12    380   configuration copy, slot per parity, estimate and activity sums per
-                         half (with the strip decision's clear), backlog, bias, pick state
+jxr_rc       11    331   slot per parity, estimate and activity sums per half (with the strip
+                         decision's clear), backlog, bias, pick state
 jxr_pass1    4     226   running sums (with flush), map write data, held estimates
 ============ ===== ===== ======================================================================
 
