@@ -250,9 +250,16 @@ set macro_pin_buffers 0
 set pin_buffers 0
 
 # Each round reads the wires of the round before, since repaired nets are judged on estimates until routed.
+# Rounds after the second run only while setup or hold still misses, since each reroutes the nets it touched.
+proc worst_slack_of {delay corner} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+}
 set electrical 0
-foreach round {1 2} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_wires $build/eco/rerouted.spef
+    if {$round > 2 && [worst_slack_of max slow] >= $::env(ECO_SPEF_SETUP_MARGIN) && [worst_slack_of min fast] >= 0} break
+    puts "eco: electrical and timing round $round"
     snapshot
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
