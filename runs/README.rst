@@ -19,10 +19,14 @@ make-signoff-2      d2650e3 sign-off   +0.050    0         +0.077    0        0 
 release-bars        d2650e3 release    +0.050    0         +0.077    0        0     signoff --release on the layout of make-signoff-2
 make-signoff-3      6ab1e3d sign-off   +0.050    0         +0.077    0        0     the release layout, figures equal to make-signoff-2
 release-1.0         6ab1e3d release    +0.050    0         +0.077    0        0     signoff --release on the layout of make-signoff-3
+power-1.0           bd585d5 power      \-        \-        \-        \-       \-    92.62 mW, the layout of make-signoff-3 rebuilt
+power-1.1a          ebad092 GDS [3]    -0.022    -0.022    +0.079    0        \-    68.60 mW, gating and new tree, 50,716 cells
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
 fan-out alone.
+
+[3] Sign-off's checks power, slack, clocks and electrical only.
 
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
@@ -38,12 +42,13 @@ Records
 - Closure on the layout that make signoff builds (make-signoff-1 and 2)
 - Release 1.0: make-signoff-3 and the release bars
 - IR drop and electromigration at the stated load (make-signoff-3)
+- Power at the peak workload (power-1.0, power-1.1a)
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 1aef82b (a register for BIST done, called for by
-the crossing search). Two changes followed, each with its reason, and bench,
+the crossing search). Four changes followed, each with its reason, and bench,
 coverage, mutants and equivalence were run again after them:
 
 ======= ==================================================== =====================================
@@ -51,6 +56,9 @@ Commit  Change                                               Reason
 ======= ==================================================== =====================================
 c59f093 SRAM selects and enables held low in scan shift      design review R19
 1710a51 quantizer's nonzero flag taken from its write queue  first-signoff, setup -0.086 ns
+ebad092 register clock gating in the quantizer, adaptive     power goal of release 1.1, design
+        scan, entropy coder, rate control and pass one       review R23 to R27
+8556985 rate control's configuration copy back on its mux    bench, random-start run
 ======= ==================================================== =====================================
 
 The die and core outline are frozen with the RTL (commit 6226202).
