@@ -17,6 +17,7 @@ ORIGINS = [
     ("macro pins", r"^macro_pin_buffer_"),
     ("scan", r"^(scan_lockup_|scan_out_mux_)"),
     ("antenna diodes", r"^ANTENNA_"),
+    ("spare cells", r"^spare_"),
     ("pad ring", r"^u_pad_"),
     ("fill", r"^(FILLER_|TAP_|IO_FILL_|IO_CORNER_|IO_BOND_)"),
 ]
@@ -30,7 +31,9 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 def origin(name, master=""):
     if master.startswith(("sg13g2_tiehi", "sg13g2_tielo")):
         return "ties"
-    if master.startswith(("sg13g2_fill_", "sg13g2_decap_")):
+    if master.startswith("sg13g2_decap_"):
+        return "decap"
+    if master.startswith("sg13g2_fill_"):
         return "fill"
     for label, pattern in ORIGINS:
         if re.match(pattern, name):
