@@ -102,7 +102,7 @@ signoff: gds picture views
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_INPUT ?= $(BUILD)/final
 
-.PHONY: views pinout
+.PHONY: views pinout spare-map extra-drc
 
 views: gds
 	@VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR) LAYOUT="$(LAYOUT)" flow/views.sh
@@ -132,6 +132,17 @@ picture: final
 	@$(STAGE) picture "$(FINAL_DEF) flow/picture.tcl flow/settings.tcl flow/lefs.tcl" \
 	 "$(BUILD)/final/$(DESIGN_TOP).png $(BUILD)/final/$(DESIGN_TOP)_array.png" \
 	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
+
+# The kit's extra DRC rules on the final GDS, which the sign-off configuration leaves out at this size
+extra-drc: gds
+	@mkdir -p build/signoff
+	sed '/^extra_rules = false/d' signoff/$(DESIGN_TOP).toml > build/signoff/$(DESIGN_TOP)_extra_drc.toml
+	signoff run build/signoff/$(DESIGN_TOP)_extra_drc.toml --only drc -j $(THREADS) --out build/signoff/extra_drc
+
+# Map of the spare cell groups, for the integration notes
+spare-map: final
+	python3 flow/spare_map.py --def $(FINAL_DEF) --lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS))) \
+	 --out doc/images/$(DESIGN_TOP)_spares.png
 
 # Reference model's own tests
 model-tests:
