@@ -460,6 +460,50 @@ To leave BIST, hold ``rst_n`` low for at least 400 ns, set ``test_mode`` to 00
 and release it. Pulse ``hst_rst_n`` as well, because ``rst_n`` alone leaves the
 link closed.
 
+Spare cells
+===========
+
+Release 1.1 carries 126 groups of spare cells for a later metal-only change.
+They are spread over the core on a grid of about 200 um, with groups added
+where a row was out of reach, so that every logic cell lies within 150 um of
+a group (140.6 um at worst on the placed layout). No group sits on an SRAM or
+in the pad ring.
+
+Each group holds one of each of these cells:
+
+=================== ==========================================================
+Cell                Use
+=================== ==========================================================
+``sg13g2_nand2_1``  inverting gates for a changed condition
+``sg13g2_nor2_1``   inverting gates for a changed condition
+``sg13g2_inv_1``    inverter
+``sg13g2_a21o_1``   AND-OR for an added term
+``sg13g2_a22oi_1``  AND-OR-invert, for a two-way select
+``sg13g2_mux2_1``   multiplexer
+``sg13g2_buf_1``    buffer
+``sg13g2_dfrbp_1``  flop with asynchronous reset
+=================== ==========================================================
+
+That is 1,008 cells, named ``spare_<group>_<cell>`` (for example
+``spare_17_mux2_1``), and 378 ``sg13g2_tielo`` cells, 18,061 um2 in all.
+Every input, the flop's clock and reset among them, is tied low through a
+shared tie cell (up to eight inputs on one), and every output is open, so
+the cells draw only leakage. The repairs of the layout flow pass them by, and
+the spare flops are plain flops outside the scan chains. A fix that uses a
+spare flop must connect its clock to a leaf of the clk tree near it and
+accept that it is not scanned. ``make spare-map`` draws the groups over the
+core (``doc/images/pherkad_jxr_spares.png``), and the layout tool lists them
+with ``get_cells spare_*``.
+
+.. image:: images/pherkad_jxr_spares.png
+   :width: 400
+   :alt: Spare cell groups as red squares over the core, the SRAMs in grey
+
+The spare cells are in every netlist that the flow writes, and so in the
+equivalence check of the placed netlist, in LVS and in the gate-level runs of
+sign-off and of the project's own checks. Their outputs drive nothing, so the
+equivalence check leaves them out, and their inputs are constant.
+
 Known limitations
 =================
 
@@ -478,7 +522,8 @@ This list stands as of the release. The status table in the project's README
   ``scan_en`` at 0.
 * The scan and BIST checks on the final netlist run without delays. The
   change of ``scan_en`` between shift and capture is not timed by sign-off.
-* The die carries no decoupling cells.
+* Decoupling cells fill the row gaps (4.47 nF by the kit's SPICE models), but
+  sign-off judges only the static drop. Dynamic drop has not been analysed.
 * A strip coded near its budget at the coarse quantizer sets can stall the
   coder for a few cycles, because the estimates run about 30% below the coded
   size there. A budget above 41,386 bits a strip slows the chip to the rate of
