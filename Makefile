@@ -249,3 +249,9 @@ em:
 	@python3 checks/em.py --ir $(SIGNOFF_OUT)/ir --def $(CHECK_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	 --cell-lef $(CELL_LEFS) --config signoff/$(DESIGN_TOP).toml --report $(SIGNOFF_OUT)/report.json \
 	 > $(CHECKS)/em.log 2>&1; status=$$?; cat $(CHECKS)/em.log; exit $$status
+
+# Release 1.1's clock gating proved against release 1.0, outside CI. GATING_CONTROL=1 holds scan_en high in
+# the new release, which opens every gate, so that run must fail.
+.PHONY: gating-proof
+gating-proof:
+	@python3 checks/gating_proof.py $(if $(filter 1,$(GATING_CONTROL)),--out $(CHECKS)/gating_control --control,--out $(CHECKS)/gating)

@@ -274,9 +274,10 @@ a review of the register clock gating of release 1.1 before its RTL change.
      - medium
      - The bench compares every strip bit for bit with the model's vectors in
        all runs. Release 1.0's RTL is compared with release 1.1's module by
-       module, clock gates modelled, scan enable at 0, by a bounded proof from
-       reset. Mutants ran again and new survivors are listed.
-     - RTL-to-RTL bounded proof of the five modules; mutants
+       module, clock gates modelled and scan enable at 0. Four modules are
+       proved equal for any depth and the quantizer for 15 cycles from reset.
+       Mutants ran again and new survivors are listed.
+     - ``make gating-proof``; mutants
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and
