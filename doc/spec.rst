@@ -627,6 +627,12 @@ corners. ring_clk is a small tree in the south band. Clock gates are
 ``sg13g2_slgcp_1`` behind ``jxr_icg``, with the test enable driven by the
 core's gated scan enable.
 
+Release 1.1 builds the clk tree to a clock-pin slew of 0.15 ns at the slow
+corner with leaf clusters up to 300 um across. The tree builder's own aim of
+84 ps kept each buffer's branch short, so the tree ran 13 to 14 levels deep,
+and the free branches were padded with buffers in series to match the gated
+ones. The new tree runs 8 to 10 levels.
+
 The clock-tree trial of the first placement (run record "First placement")
 gives clk an insertion delay of 4.51 to 4.61 ns at the slow corner with 108 ps
 of skew. The tool reports 584 ps of skew on hst_clk, but the 39 registers on

@@ -134,3 +134,25 @@ the reset is held. The likely cause is that a start value which no reset edge
 reached in the simulation stayed in them, but the failing runs were not traced
 signal by signal. The group is 49 flops that load once a strip, so it stays
 ungated.
+
+The release layout
+------------------
+
+Decap, spare cells and shared ties came next (commit f40fabd's flow, with the
+configuration copy ungated), and the routed ECO now takes more rounds where
+setup misses. Sign-off's power on that layout is 69.68 mW, 1.08 mW above
+power-1.1a:
+
+================== ============ ========== ==========================================
+Group (mW)         power-1.1a   release    Cause
+================== ============ ========== ==========================================
+Sequential         21.94        22.14      49 configuration flops ungated again
+Clock network      8.16         8.85       2,557 tree buffers against 2,495; not
+                                           traced further
+Combinational      9.11         9.30       design repair 3.22 to 3.44 mW
+Leakage            0.10         0.13       131,300 decap cells
+Whole chip         68.60        69.68
+================== ============ ========== ==========================================
+
+The release layout is 22.94 mW (24.8%) below release 1.0 and 15.32 mW below
+the specification's goal of 85.0 mW. Run make-signoff-4 judges it whole.
