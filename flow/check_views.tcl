@@ -128,21 +128,31 @@ flat {
     set problems [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
     verdict spef_read [expr {![llength $problems]}] "[llength $problems] warnings[expr {[llength $problems] ? ": [lrange $problems 0 3]" : ""}]"
 
-    # Only the port nets, from bond pad to pad cell, may be left without parasitics, as in sign-off's extraction.
+    # Only the port nets, from bond pad to pad cell, may be left without parasitics, as in sign-off's extraction,
+    # and the open outputs of the spare cells, which have no wire.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     set drivers [lrange [split [string trim $annotation] \n] 1 end]
     set others {}
+    set open_outputs 0
     foreach driver $drivers {
         set driver [string trim $driver]
         if {[regexp {^Found} $driver]} continue
-        if {![llength [get_ports -quiet $driver]] && ![regexp {^u_pad_[nsew][0-9]+_\w+/pad$} $driver]} { lappend others $driver }
+        if {[llength [get_ports -quiet $driver]] || [regexp {^u_pad_[nsew][0-9]+_\w+/pad$} $driver]} continue
+        set pin [get_pins -quiet $driver]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $pin] && [string match spare_* $driver]
+            && (![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+            incr open_outputs
+            continue
+        }
+        lappend others $driver
     }
     set unannotated [expr {[regexp {Found ([0-9]+) unannotated drivers} $annotation -> count] ? $count : -1}]
     set partial [expr {[regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> count] ? $count : -1}]
-    verdict spef_annotation [expr {$unannotated == $ports && $partial == 0 && ![llength $others]}] \
-        "$unannotated port nets unannotated, $partial partially[expr {[llength $others] ? ", others: [lrange $others 0 3]" : ""}]"
+    verdict spef_annotation [expr {$unannotated == $ports + $open_outputs && $partial == 0 && ![llength $others]}] \
+        "$unannotated nets unannotated: $ports port nets, $open_outputs open spare outputs, $partial partially[expr {[llength $others] ? ", others: [lrange $others 0 3]" : ""}]"
 
     sta::redirect_string_begin
     read_sdc $views/${top}_$mode.sdc
