@@ -5,10 +5,25 @@ set top $::env(DESIGN_TOP)
 set build $::env(FLOW_BUILD)
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place/$top.def"}]
 set failures 0
+set listed 0
+
+# Misses listed in signoff/pending under floorplan_NAME are printed as open and do not fail the check.
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    foreach line [split [read [open $pending_file]] \n] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> name]} { lappend pending $name }
+    }
+}
 
 proc verdict {name ok detail} {
-    puts [format "%-5s %-24s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
-    if {!$ok} { incr ::failures }
+    set open [expr {!$ok && $name in $::pending}]
+    puts [format "%-5s %-24s %s" [expr {$ok ? "pass" : ($open ? "OPEN" : "FAIL")}] $name $detail]
+    if {$open} { incr ::listed } elseif {!$ok} { incr ::failures }
+    if {$ok && $name in $::pending} {
+        puts "FAIL  $name passes but is listed in signoff/pending: remove the row"
+        incr ::failures
+    }
 }
 
 # Pinout, each side in floorplan order: south and north from west to east, west and east from south to north
@@ -314,5 +329,8 @@ set balance [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
 verdict scan_balance [expr {$balance <= 1}] "chains 0 and 1 differ by $balance flops"
 verdict scan_coverage [expr {$stitched == $flops}] "$stitched of $flops scan flops on a chain"
 
-puts "$failures failed"
+foreach name $pending {
+    puts "note  floorplan_$name is listed in signoff/pending"
+}
+puts "$failures failed, $listed open and listed in signoff/pending"
 if {$failures} { exit 1 }
