@@ -61,28 +61,29 @@ largest current of the six.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the release layout, run make-signoff-3 (commit
-6ab1e3d), whose workload window is the halftone at the finest quantizer set
-with both passes running. The chip draws 92.6 mW there at the slow corner,
-27.6 mW of it in the pads, and 60 mA on each core rail. The static drop is 2.70 mV on VDD and
-2.35 mV on VSS (0.25% of 1.08 V), and 0.31% at 1.25 times that power, against
-the specification's 2%.
+The figures below come from release 1.1's layout, run make-signoff-4 (commit
+a1a9672), whose workload window is the halftone at the finest quantizer set
+with both passes running. The chip draws 69.7 mW there at the slow corner,
+27.6 mW of it in the pads, and about 39 mA on each core rail. The static drop
+is 2.03 mV on VDD and 1.52 mV on VSS (0.19% of 1.08 V), and 0.23% at 1.25
+times that power, against the specification's 2%.
 
 ====== ========================= ========================
 Side   VDD pad currents, mA      VSS pad currents, mA
 ====== ========================= ========================
-West   11.8 (W11)                12.5 (W10)
-North  9.6 (N5), 10.3 (N13)      9.4 (N4), 9.4 (N14)
-East   10.4 (E8)                 13.4 (E7)
-South  8.6 (S7), 9.4 (S17)       7.4 (S6), 8.0 (S18)
+West   8.3 (W11)                 8.9 (W10)
+North  6.6 (N5), 6.6 (N13)       6.5 (N4), 6.0 (N14)
+East   6.4 (E8)                  8.2 (E7)
+South  5.6 (S7), 5.5 (S17)       4.8 (S6), 4.5 (S18)
 ====== ========================= ========================
 
 The pad currents at the workload's power come from the project's EM check on
 the same run, which reads them from the drop analysis. No supply wire or via
-exceeds 53.2% of its DC current limit at 1.25 times the workload's power,
+exceeds 43.3% of its DC current limit at 1.25 times the workload's power,
 against the specification's 70%. The drop maps of both rails are in
-``doc/images/drop_VDD.png`` and ``drop_VSS.png``, and the run record "IR drop and electromigration at the stated load" gives the worst
-current density of each layer and via type.
+``doc/images/drop_VDD.png`` and ``drop_VSS.png``. The run record "IR drop
+and electromigration at the stated load" gives release 1.0's current density
+of each layer and via type and release 1.1's decap.
 
 Clocks
 ------
@@ -365,9 +366,8 @@ Chain In             Out             Clocks                Flops
                                      ring_clk
 ===== ============== =============== ===================== ======
 
-The lengths are those of the release layout, run make-signoff-3 (commit
-6ab1e3d), as given in the run record "Release 1.0: make-signoff-3 and the
-release bars". They follow the layout, and a new layout reports its own in
+The lengths are those of release 1.1's layout, run make-signoff-4 (commit
+a1a9672), the same as release 1.0's. They follow the layout, and a new layout reports its own in
 the placement step's log. The chain order must be taken from the final
 netlist. The layout's repair may put an inverter in a link, so a bit can come
 out of ``scan_out`` inverted, and the project's scan check traces every chain
@@ -510,13 +510,12 @@ Known limitations
 This list stands as of the release. The status table in the project's README
 (section Status) is kept current and takes precedence.
 
-* Release 1.0 is signed off on the layout of run make-signoff-3 (commit
-  6ab1e3d). ``make signoff`` builds the hand-off views from it and reads each
-  back. The kit's extra DRC rules were not run on that layout (they ran once,
-  on an earlier layout, and found nothing).
-* The design holds 58,730 cells after synthesis, far above the plan's 31,000
+* Release 1.1 is signed off by ``make signoff`` on the layout of run
+  make-signoff-4 (commit a1a9672); its release bars have not run yet. The
+  kit's extra DRC rules are run apart by ``make extra-drc``.
+* The design holds 50,621 cells after synthesis, above the plan's 31,000
   and below the specification's limit of 62,000. The routed layout places
-  75,612 cells.
+  66,591 cells, spare cells and ties included, decap and fill aside.
 * The clock-domain crossing check lists the reset bypass of scan mode as
   "other" and does not verify it. The equivalence check is made with
   ``scan_en`` at 0.

@@ -1,6 +1,103 @@
-==============================
-Pherkad-JXR release 1.0 notes
-==============================
+=========================
+Pherkad-JXR release notes
+=========================
+
+Release 1.1
+===========
+
+Release 1.1 of Pherkad-JXR is the layout that ``make signoff`` builds from
+commit a1a9672, judged whole in run make-signoff-4 on 2026-12-24 with SIGNOFF
+PASS, the power goal met and the project's own checks passing but for one
+listed miss (the starting utilization, below). It has the outline, pinout,
+pad ring, modes and limits of release 1.0, and adds the specification's power
+goal of at most 85.0 mW at the peak workload. ``signoff run --release`` has
+not yet run on this layout, so release 1.1 is not complete until it passes.
+The commits after a1a9672 change documents, run records and the floorplan
+check's reading of ``signoff/pending``, none of them a flow stage, so a
+checkout builds the same layout. Release 1.0 stays buildable from commit
+6ab1e3d.
+
+Open in release 1.1
+-------------------
+
+- The release bars (``signoff run --release``) on the layout of
+  make-signoff-4.
+- The starting utilization is 51.6% of the frozen core, against the
+  specification's 53%. Clock gating took the netlist from 58,730 to 50,621
+  cells, and the outline stays frozen. It is listed in ``signoff/pending``.
+- The hold cells rose (table below), and the read mux's select still runs
+  through repeater chains.
+- Dynamic drop is not analysed; sign-off judges static drop only.
+
+What changed
+------------
+
+- Register clock gating in the quantizer, adaptive scan, entropy coder, rate
+  control and pass one (the specification, section Register clock gating),
+  reviewed as design review R23 to R27 and proved against release 1.0's RTL by
+  ``make gating-proof`` (four modules for any depth, the quantizer for 15
+  cycles from reset).
+- The clk tree is built to a 0.15 ns clock-pin slew with wider leaf clusters,
+  8 to 10 levels instead of 13 to 14.
+- Decap cells fill the row gaps before detailed routing, with plain fill only
+  where none fits.
+- 126 groups of spare cells for a metal-only change (integration notes,
+  section Spare cells).
+- The SRAMs' tied bit-mask pins share tie cells, up to eight pins on one.
+- The routed ECO runs up to four rounds while setup or hold misses.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Power is sign-off's at the slow corner in the halftone window (run record
+"Power at the peak workload"). Clock insertion and skew are the project's
+clock-tree check at the slow corner without derates. Cells are counted in the
+final netlist by the name or cell that each layout step gives them
+(``flow/cell_origins.py``).
+
+=================================== ==================== ====================
+Figure                              1.0 (make-signoff-3)  1.1 (make-signoff-4)
+=================================== ==================== ====================
+Power, whole chip                   92.62 mW             69.68 mW
+Power, sequential                   36.99 mW             22.14 mW
+Power, clock network                15.76 mW             8.85 mW
+Power, combinational                10.47 mW             9.30 mW
+Power, pads                         27.63 mW             27.64 mW
+Power, SRAMs                        1.76 mW              1.76 mW
+Power, leakage                      0.11 mW              0.13 mW
+Cells synthesized                   58,730               50,621
+Cells from synthesis, in layout     54,156               46,442
+Timing repair                       8,177                6,554
+Design repair                       4,671                4,596
+Planned trees (scan enable, reset)  2,401                2,417
+Clock tree buffers                  2,466                2,557
+Hold cells                          1,319                1,660
+Tie cells                           2,426                1,350
+Spare cells                         0                    1,008
+Clock gates                         145                  269
+clk insertion, slow                 2.252 to 2.776 ns    1.953 to 2.373 ns
+clk skew, slow                      0.524 ns             0.420 ns
+Setup, slow corner, every mode      +0.050 ns            +0.051 ns
+Hold, fast corner, every mode       +0.077 ns            +0.090 ns
+Decap                               none                 131,300 cells, 4.42 nF
+Die, core                           9,199,089 um2,       9,199,089 um2,
+                                    2317.44 x 2320.92 um 2317.44 x 2320.92 um
+=================================== ==================== ====================
+
+The hold cells rose by 341. Most of them, as in 1.0, pad scan shift hops and
+register-to-register paths between flops on different leaves of the tree:
+the chains are stitched by location before the tree exists, and the gated
+subtrees add leaves. In 1.0, 602 hold chains ended on a scan data input and
+407 on a data input; in 1.1, 768 and 521. Ordering the chains by leaf is left
+open. The rise of 288 between make-signoff-1 and make-signoff-2 was looked
+into by rebuilding both through global routing. The only layout change
+between them, the tie cells of commit 9e6d43b, moved the placement and so the
+tree, and at the clock tree stage the difference was almost all such chain
+hops (224 padded chains against 82). Through global routing it accounts for
+32 cells. The rest came from the routed hold repair and was not traced.
+
+Release 1.0
+===========
 
 Release 1.0 of Pherkad-JXR is the layout that ``make signoff`` builds from
 commit 6ab1e3d, judged whole in run make-signoff-3 on 2026-12-23. That run
@@ -11,7 +108,7 @@ documents and run records (``README.rst``, ``doc/`` and ``runs/``), so a
 checkout of the release builds the same layout.
 
 What is handed over
-===================
+-------------------
 
 ``make signoff`` (or ``make views`` once the layout exists) writes the views
 into ``build/flow/views``. None of them is committed; each is rebuilt from the
@@ -59,7 +156,7 @@ The documents that go with the views, all in ``doc/`` and ``runs/``:
   drop and electromigration at the stated load".
 
 Results
-=======
+-------
 
 The README's status table gives every target against its measured figure and
 the run that measured it. In short, at commit 6ab1e3d (run make-signoff-3):
@@ -71,7 +168,7 @@ cells synthesized and 75,612 placed on a die of 9,199,089 um2; 79.99
 Mpixel/s on the bench.
 
 Open at release
-===============
+---------------
 
 - The cell count is far above the plan's 31,000, though under the
   specification's limit of 62,000 (the Pherkad-JXR specification, section

@@ -21,6 +21,8 @@ make-signoff-3      6ab1e3d sign-off   +0.050    0         +0.077    0        0 
 release-1.0         6ab1e3d release    +0.050    0         +0.077    0        0     signoff --release on the layout of make-signoff-3
 power-1.0           bd585d5 power      \-        \-        \-        \-       \-    92.62 mW, the layout of make-signoff-3 rebuilt
 power-1.1a          ebad092 GDS [3]    -0.022    -0.022    +0.079    0        \-    68.60 mW, gating and new tree, 50,716 cells
+power-1.1b          423b924 GDS [3]    +0.051    0         +0.090    0        \-    69.68 mW, with decap, spares and shared ties
+make-signoff-4      a1a9672 sign-off   +0.051    0         +0.090    0        0     the layout of power-1.1b, 50,621 cells, 57.8%
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -42,7 +44,8 @@ Records
 - Closure on the layout that make signoff builds (make-signoff-1 and 2)
 - Release 1.0: make-signoff-3 and the release bars
 - IR drop and electromigration at the stated load (make-signoff-3)
-- Power at the peak workload (power-1.0, power-1.1a)
+- Power at the peak workload (power-1.0, power-1.1a, power-1.1b)
+- Release 1.1: make-signoff-4
 
 RTL freeze
 ----------

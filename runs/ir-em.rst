@@ -120,3 +120,39 @@ Not judged: 1,465 VDD and 1,581 VSS segments inside the pad cells, whose
 current the check cannot assign to the pad's own metal (the largest carries
 2.3 mA), and the I/O rails. One VDD segment of 642,405 lay on no drawn shape
 and was judged as the least wire and a single cut (0.076 mA).
+
+Decoupling cells, release 1.1
+-----------------------------
+
+Release 1.1 fills the row gaps with the kit's decap cells before detailed
+routing, ``sg13g2_decap_8`` first and then ``sg13g2_decap_4``, and plain fill
+only where neither fits. The kit's Liberty and data sheet give the cells' area
+and leakage but no capacitance, so each cell's SPICE netlist from the kit was
+run on the kit's typical models (AC analysis in ngspice at 1.2 V and 27 C):
+35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``. These
+figures are in ``flow/settings.tcl`` (``DECAP_FARADS``).
+
+At global routing the flow placed 132,855 decap cells, 4.47 nF. The routed
+ECO clears decap within 15 um of each cell it adds or resizes, so the final
+layout of run make-signoff-4 holds 117,407 ``decap_8`` and 13,893
+``decap_4``, 4.42 nF, and 64,509 plain fill cells.
+
+============ ========= ========= ========
+Region       decap_8   decap_4   nF
+============ ========= ========= ========
+West band    24,683    3,224     0.934
+East band    24,694    3,835     0.945
+South band   8,119     19        0.289
+North band   9,973     282       0.359
+Channel 0    11,554    2,236     0.450
+Channel 1    16,022    2,170     0.608
+Channel 2    13,235    2,160     0.509
+Column gap   10,372    277       0.373
+Total        118,652   14,203    4.466
+============ ========= ========= ========
+
+The table is the flow's own report at global routing
+(``build/flow/grt/reports/decap.txt``); the ECO's later clearing is not split
+by region. The decap adds 0.02 mW to the window's power, mostly leakage.
+Sign-off judges only the static drop, so the decap's effect on dynamic drop
+has not been analysed.

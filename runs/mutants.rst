@@ -29,3 +29,26 @@ Transform, ``collect_block != 15 || dc_idle`` stuck at 1
 After be5bb60 the check catches 28 of 30 mutants over all modules (bar 26)
 and 19 of 20 in control logic (bar 14), and the CI run of commit dd6a0d8 passed
 it again.
+
+Release 1.1
+-----------
+
+Clock gating changed the text of many expressions in five modules, so the
+draw moved. Run make-signoff-4 catches 28 of 30 over all modules (the same
+two survivors as above) and 17 of 20 in control logic (bar 14). The testbench
+is locked for this release, so the three new control survivors get arguments,
+not tests:
+
+Coder, ``cbp_joined`` stuck at 1 (mutant 93), and ``credit`` inverted in ``cbp_joined || credit`` (mutant 94)
+   Both act only in the walker's case where a component has HP coefficients
+   but its header no longer fits beside the pending bits. No locked run
+   reaches it; release 1.0's coverage already listed both arms of that
+   ``else if (credit)`` as unreached. A macroblock whose one component has no
+   HP coefficients followed by one that has would reach it.
+
+Quantizer, ``stage_valid[4]`` stuck at 1 as the condition of the ring update (mutant 105)
+   It rewrites ``complete_ring`` only in cycles where ``complete_valid`` is
+   low, and every reader of ``complete_ring`` (ring full flags, ring order and
+   the adaptive scan's inputs) takes it only with ``complete_valid``. When
+   ``complete_valid`` is high the true path wrote it on the same edge. The
+   prover ran out of time, so this rests on reading the RTL.

@@ -140,8 +140,8 @@ The release layout
 
 Decap, spare cells and shared ties came next (commit f40fabd's flow, with the
 configuration copy ungated), and the routed ECO now takes more rounds where
-setup misses. Sign-off's power on that layout is 69.68 mW, 1.08 mW above
-power-1.1a:
+setup misses. Sign-off's power on that layout (run power-1.1b, commit 423b924's
+flow) is 69.68 mW, 1.08 mW above power-1.1a:
 
 ================== ============ ========== ==========================================
 Group (mW)         power-1.1a   release    Cause

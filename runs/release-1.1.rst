@@ -1,0 +1,101 @@
+Release 1.1: make-signoff-4
+===========================
+
+Run make-signoff-4 is ``make signoff THREADS=8`` in a fresh clone with an
+empty build folder. It started at commit 122d8be and built every stage from
+synthesis to the GDS and the pictures, and then stopped in the views'
+read-back: the flat timing check found 1,192 unannotated nets where it allowed
+only the 58 port nets, because the 1,134 outputs of the spare cells are open
+and have no wire to extract. Commit a1a9672 taught the read-back to count
+those outputs. ``make signoff`` ran again in the same clone at a1a9672, where
+every flow stage was up to date (their inputs' content had not changed), and
+built the views, judged the layout whole with ``--record`` and ran the
+project's own checks. The first part took 54 minutes and the second 2 hours
+14 minutes, of which the kit's DRC and LVS took most, beside a run of the
+extra DRC rules on the same GDS.
+
+The layout repeats exactly: its final DEF is byte for byte that of the
+working build at commit 4b6181b with the ECO rounds of 423b924 (run power-1.1b),
+on which sign-off's power, slack, clocks and electrical checks had run first.
+
+Sign-off
+--------
+
+Lines of the run's summary, with the times left out::
+
+    signoff 1.6d: pherkad_jxr (block, ihp-sg13g2)
+    PASS  slack        78 of 78 items passed
+    PASS  clocks       38 of 38 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       28 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pherkad_jxr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+================================ =============================================
+Figure                           make-signoff-4
+================================ =============================================
+Setup, slow corner, every mode   +0.051 ns (func and capture; bist +0.116,
+                                 shift +2.48)
+Hold, fast corner, every mode    +0.090 ns
+Clock skew on clk (with derates) 0.803 ns; host-link port skew 0.110 ns;
+                                 worst clock-pin slew 106 ps at typical
+Cells                            50,621 synthesized, 66,591 placed, 57.8%
+Die, core                        9,199,089 um2; core 2317.44 x 2320.92 um
+Wire                             7.16 m, 634,537 vias, 0 router violations
+Power, workload window           69.68 mW against the goal of 85.0 mW (pads
+                                 27.64, sequential 22.14, clock 8.85,
+                                 combinational 9.30, SRAMs 1.76)
+Static drop                      VDD 0.19% (2.03 mV), VSS 0.14% (1.52 mV)
+DRC, LVS                         0 markers counted, LVS clean
+Bench                            79.99 Mpixel/s, 384 cycles a macroblock
+Coverage, mutants                lines 99.0%, branches 97.8%; 93.3% and 85.0%
+================================ =============================================
+
+The bounds that the run printed are those of release 1.0, with two changes:
+72 of 37,651 compare points of the RTL comparison rest on 20,000 random cycles
+(137 in 1.0), and three control mutants survive (93 and 94 in the coder's
+walker, 105 in the quantizer's ring), all drawn anew by the gating's changed
+expressions. The mutation record gives the argument for each.
+
+Project checks on the same layout
+---------------------------------
+
+================ ==========================================================
+Check            Result
+================ ==========================================================
+floorplan, scan  every item but one; starting utilization 51.6% of the frozen
+                 core, against 53% (listed in signoff/pending)
+scan shift       chains of 5,239, 5,240 and 841 flops, flushed, loaded,
+                 captured and unloaded with no wrong bit, through the 269
+                 clock gates; every SRAM select and enable low in 47,272
+                 shift edges; a word written in capture and read back
+BIST netlist     clean in 10,253 cycles; a planted fault found in each of the
+                 13 SRAMs
+four-state       no control output unknown after reset; 8,192 pixels in,
+                 10,079 code bytes out
+clock trees      clk 1.953 to 2.373 ns at the slow corner (skew 0.420 ns),
+                 port registers within 0.084 ns (slow) and 0.022 ns (fast)
+EM               worst 43.3% of the DC limit (VSS, Metal1) against 70%
+correlation      largest gap between the flow's and sign-off's slack 3 ps
+power window     every SRAM accessed, 1.76 mW of 69.68 mW
+views            83 read-back checks passed
+================ ==========================================================
+
+The floorplan check failed on the starting utilization in this run. Clock
+gating took the synthesized netlist from 58,730 to 50,621 cells, and the core
+outline that release 1.0's netlist set stays frozen, so the start fell below
+the check's window of 52 to 55%. The miss is listed in signoff/pending with its
+figure, the check prints it as open (commit d2787c8), and the check passed
+so on the same layout. Raising the figure would take a smaller core, which the
+frozen outline forbids, or added logic, which the specification rules out.
+
+The scan shift check counted 17 macro clock edges against the datasheet's
+BIST_EN rule (13 in 1.0), in the capture cycles, where the loaded pattern
+drives the macros' BIST enable, as the integration notes describe.
+
+Not run at the time of this record: ``signoff run --release`` on this layout.
+The kit's extra DRC rules ran on the same GDS in a run of their own; their
+result is in the run table.
