@@ -23,12 +23,15 @@ power-1.0           bd585d5 power      \-        \-        \-        \-       \-
 power-1.1a          ebad092 GDS [3]    -0.022    -0.022    +0.079    0        \-    68.60 mW, gating and new tree, 50,716 cells
 power-1.1b          423b924 GDS [3]    +0.051    0         +0.090    0        \-    69.68 mW, with decap, spares and shared ties
 make-signoff-4      a1a9672 sign-off   +0.051    0         +0.090    0        0     the layout of power-1.1b, 50,621 cells, 57.8%
+extra-drc-1.1       423b924 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on power-1.1b's GDS
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
 fan-out alone.
 
 [3] Sign-off's checks power, slack, clocks and electrical only.
+
+[4] ``signoff run --only drc`` with the extra rules on (``make extra-drc``).
 
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the

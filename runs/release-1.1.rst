@@ -96,6 +96,15 @@ The scan shift check counted 17 macro clock edges against the datasheet's
 BIST_EN rule (13 in 1.0), in the capture cycles, where the loaded pattern
 drives the macros' BIST enable, as the integration notes describe.
 
+The kit's extra DRC rules ran once, in a run of their own (extra-drc-1.1,
+``signoff run --only drc`` on a copy of the configuration without
+``extra_rules = false``, which ``make extra-drc`` writes). They read the GDS of
+the working build of power-1.1b, streamed from the same final DEF as
+make-signoff-4's; the two GDS files differ in bytes and were not compared
+shape by shape. All main, extra and density decks passed with no counted
+marker in 156 minutes::
+
+    PASS  drc          3 of 3 items passed
+        note: not counted: 922 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
 Not run at the time of this record: ``signoff run --release`` on this layout.
-The kit's extra DRC rules ran on the same GDS in a run of their own; their
-result is in the run table.
