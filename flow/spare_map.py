@@ -5,9 +5,12 @@ python3 flow/spare_map.py --def FINAL.def --lef MACRO.lef... --out MAP.png
 """
 import argparse
 import collections
+import pathlib
 import re
-import struct
-import zlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).parent.parent / "checks"))
+from drop_map import write_png  # noqa: E402
 
 SCALE = 5.0
 COLOURS = {"die": (235, 235, 235), "core": (255, 255, 255), "macro": (120, 120, 140), "spare": (200, 30, 30)}
@@ -34,19 +37,6 @@ def read_sizes(lefs):
         for macro, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
             sizes[macro] = (float(width), float(height))
     return sizes
-
-
-def write_png(path, pixels, width, height):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as png:
-        png.write(b"\x89PNG\r\n\x1a\n")
-        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        png.write(chunk(b"IEND", b""))
 
 
 def main():
@@ -87,7 +77,7 @@ def main():
         x = sum(member[1] for member in members) / len(members)
         y = sum(member[2] for member in members) / len(members)
         fill(x - 12, y - 12, x + 12, y + 12, COLOURS["spare"])
-    write_png(args.out, pixels, width, height)
+    write_png(args.out, width, height, (pixels[y * width * 3:(y + 1) * width * 3] for y in range(height)))
 
     masters = collections.Counter(member[0] for members in groups.values() for member in members)
     print(f"spare_map: {len(groups)} groups, {len(spares)} cells, map in {args.out}")
