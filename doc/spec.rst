@@ -666,7 +666,10 @@ Three rules keep the gated registers cycle-exact with the ungated ones:
 - Asynchronous resets are unchanged, so a reset acts with the gate closed.
   Rate control's configuration copy stays on its load mux. Gated, it held
   a value from a random start past reset in the bench's random-start run,
-  and the first strip took a wrong configuration (see the power record).
+  and the first strip took a wrong configuration: where the reset starts low
+  and the gate starts closed, the simulation sees neither a reset edge nor a
+  clock edge, although silicon clears the flop by the reset's level (see the
+  run record "Power at the peak workload").
 
 The gate's test enable is the core's gated scan enable, which is high only in
 scan shift, so the chains shift through gated registers and capture and BIST

@@ -24,6 +24,7 @@ power-1.1a          ebad092 GDS [3]    -0.022    -0.022    +0.079    0        \-
 power-1.1b          423b924 GDS [3]    +0.051    0         +0.090    0        \-    69.68 mW, with decap, spares and shared ties
 make-signoff-4      a1a9672 sign-off   +0.051    0         +0.090    0        0     the layout of power-1.1b, 50,621 cells, 57.8%
 extra-drc-1.1       423b924 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on power-1.1b's GDS
+rc-trace            a57f23c bench [5]  \-        \-        \-        \-       \-    gated rate-control copy: 3 of 16 random starts fail
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -32,6 +33,9 @@ fan-out alone.
 [3] Sign-off's checks power, slack, clocks and electrical only.
 
 [4] ``signoff run --only drc`` with the extra rules on (``make extra-drc``).
+
+[5] The bench's random-start run alone, with display lines added to a copy of
+the RTL.
 
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
@@ -47,7 +51,7 @@ Records
 - Closure on the layout that make signoff builds (make-signoff-1 and 2)
 - Release 1.0: make-signoff-3 and the release bars
 - IR drop and electromigration at the stated load (make-signoff-3)
-- Power at the peak workload (power-1.0, power-1.1a, power-1.1b)
+- Power at the peak workload (power-1.0, power-1.1a, power-1.1b, rc-trace)
 - Release 1.1: make-signoff-4
 
 RTL freeze

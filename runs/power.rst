@@ -130,10 +130,26 @@ power-up began with a wrong byte. Swapping release 1.0's modules back one at a
 time placed it in rate control, and putting that one group back on its load
 mux alone cleared it in 16 of 16 start states. The copy and its valid flag are
 read at once after reset (``core_need_cfg``) and their gate stays closed while
-the reset is held. The likely cause is that a start value which no reset edge
-reached in the simulation stayed in them, but the failing runs were not traced
-signal by signal. The group is 49 flops that load once a strip, so it stays
-ungated.
+the reset is held.
+
+The cause was traced later (run rc-trace, with the gated copy of commit
+8556985's parent, whose RTL differs from release 1.1's in this module alone,
+and three display lines on ``clk_rst_n``, ``cfg_valid`` and ``current``). The
+simulator, started from random values at seeds 1 to 16, failed at seeds 8, 11
+and 14 with the same wrong first byte. In each of them ``clk_rst_n`` started
+low, so it had no falling edge, and the gate's latch started closed, so the
+gated clock had no rising edge: the register's process, which runs on either
+edge, never ran, and ``cfg_valid`` came out of the 7.2 us reset at its start
+value 1. In 10 of the 16 starts ``current`` kept its start value in the same
+way, which is harmless while ``cfg_valid`` is 0. With the copy on its load
+mux, the free-running clock runs the reset branch at every edge while the
+reset is low. In silicon the reset pin clears the flop by its level, edge or
+none, so the gated form is not wrong there; the fault is one of the simulation
+model at power-up. Other gated groups meet the same start in the simulation,
+and the random-start run passes with them at all 16 seeds; that each is written
+before it is read is inferred from that, not traced. The seeds differ from
+those of the first runs, whose start states were drawn another way. The group
+is 49 flops that load once a strip, so it stays ungated.
 
 The release layout
 ------------------
