@@ -2,6 +2,10 @@
 
 include = "signoff/pherkad_jxr.limits.toml"
 design = "design.json"
+# Time-outs six times the tools' own: with 131,300 decap cells, Magic's
+# extraction for LVS takes 68 to 71 minutes on its own and was cut at 60
+# minutes while other checks ran beside it
+patience = 6
 
 [vars]
 final = "build/flow/final"
