@@ -6,28 +6,37 @@ Release 1.1
 ===========
 
 Release 1.1 of Pherkad-JXR is the layout that ``make signoff`` builds from
-commit a1a9672, judged whole in run make-signoff-4 on 2026-12-24 with SIGNOFF
+commit 248544c, judged whole in run make-signoff-5 on 2026-12-24 with SIGNOFF
 PASS, the power goal met and the project's own checks passing but for one
-listed miss (the starting utilization, below). It has the outline, pinout,
-pad ring, modes and limits of release 1.0, and adds the specification's power
-goal of at most 85.0 mW at the peak workload. ``signoff run --release`` has
-not yet run on this layout, so release 1.1 is not complete until it passes.
-The commits after a1a9672 change documents, run records and the floorplan
-check's reading of ``signoff/pending``, none of them a flow stage, so a
-checkout builds the same layout. Release 1.0 stays buildable from commit
-6ab1e3d.
+listed miss (the starting utilization, below). The layout repeats that of run
+make-signoff-4 (commit a1a9672) exactly: the final DEF and netlist are the
+same byte for byte, and so are the recorded figures and the pictures. It has
+the outline, pinout, pad ring, modes and limits of release 1.0, and adds the
+specification's power goal of at most 85.0 mW at the peak workload.
+``signoff run --release`` on the same layout (run release-1.1) passed every
+check but LVS, whose Magic extraction was cut at its 60-minute time-out, so
+release 1.1 is not complete. Release 1.0 stays buildable from commit 6ab1e3d.
 
 Open in release 1.1
 -------------------
 
-- The release bars (``signoff run --release``) on the layout of
-  make-signoff-4.
+- The release bars: LVS under ``signoff run --release`` failed on a
+  time-out of Magic's extraction, which takes 68 to 71 minutes on this
+  layout. The configuration now gives the tools six times their own
+  time-outs, and the bars run again on a layout built from that commit.
 - The starting utilization is 51.6% of the frozen core, against the
   specification's 53%. Clock gating took the netlist from 58,730 to 50,621
   cells, and the outline stays frozen. It is listed in ``signoff/pending``.
 - The hold cells rose (table below), and the read mux's select still runs
   through repeater chains.
 - Dynamic drop is not analysed; sign-off judges static drop only.
+- The gating proof compares the quantizer with release 1.0's only for 15
+  cycles from reset; the other four gated modules are proved for any depth.
+- Three control mutants survive (mutation record). The argument for mutant
+  105, in the quantizer's ring, rests on reading the RTL, since the prover ran
+  out of time on it.
+- The spare flops are not on the scan chains, so production test reaches them
+  only once a metal change uses them.
 
 What changed
 ------------

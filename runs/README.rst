@@ -24,6 +24,8 @@ power-1.1a          ebad092 GDS [3]    -0.022    -0.022    +0.079    0        \-
 power-1.1b          423b924 GDS [3]    +0.051    0         +0.090    0        \-    69.68 mW, with decap, spares and shared ties
 make-signoff-4      a1a9672 sign-off   +0.051    0         +0.090    0        0     the layout of power-1.1b, 50,621 cells, 57.8%
 extra-drc-1.1       423b924 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on power-1.1b's GDS
+make-signoff-5      248544c sign-off   +0.051    0         +0.090    0        0     the layout of make-signoff-4, byte for byte
+release-1.1         248544c release    +0.051    0         +0.090    0        0     FAIL: LVS extraction cut at its time-out
 rc-trace            a57f23c bench [5]  \-        \-        \-        \-       \-    gated rate-control copy: 3 of 16 random starts fail
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
@@ -52,7 +54,7 @@ Records
 - Release 1.0: make-signoff-3 and the release bars
 - IR drop and electromigration at the stated load (make-signoff-3)
 - Power at the peak workload (power-1.0, power-1.1a, power-1.1b, rc-trace)
-- Release 1.1: make-signoff-4
+- Release 1.1: make-signoff-4, make-signoff-5 and the release bars
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
-Release 1.1: make-signoff-4
-===========================
+Release 1.1: make-signoff-4, make-signoff-5 and the release bars
+================================================================
 
 Run make-signoff-4 is ``make signoff THREADS=8`` in a fresh clone with an
 empty build folder. It started at commit 122d8be and built every stage from
@@ -107,4 +107,41 @@ marker in 156 minutes::
     PASS  drc          3 of 3 items passed
         note: not counted: 922 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
-Not run at the time of this record: ``signoff run --release`` on this layout.
+make-signoff-5
+--------------
+
+Run make-signoff-5 is ``make signoff THREADS=8`` in a fresh clone of commit
+248544c with an empty build folder, in one make call of 153 minutes. It built
+every stage from synthesis to the GDS, judged the layout whole with
+``--record``, built the pictures and views and ran the project's own checks.
+Its verdict is that of make-signoff-4 (SIGNOFF PASS, 28 passed), and the
+layout repeats exactly: the final DEF and netlist are those of make-signoff-4
+byte for byte, ``runs/signoff.csv`` and the five committed pictures came out
+unchanged, and the own checks printed the same figures, the utilization
+listed as open. The GDS files of the two runs differ in bytes and were not
+compared shape by shape. The Magic extraction inside LVS took 68 minutes (71
+in make-signoff-4).
+
+Release bars
+------------
+
+``signoff run --release`` on make-signoff-5's layout, in its own output folder
+with eight threads (run release-1.1), 105 minutes::
+
+    PASS  record       30 of 30 items passed
+    ERROR lvs          20 of 21 items passed
+        error run: magic had not finished after 60 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL pherkad_jxr (not signed off): 28 passed; failed: lvs; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed, and the record check found all 30 figures within
+their bounds of ``runs/signoff.csv``. The 20 LVS items that ran (GDS against
+the database, the macros' edges) passed; the extraction that the comparison
+needs did not finish, so LVS failed, as a time-out must. Started beside the
+power, gate-level, mutation and RTL checks, the extraction had written its
+cells but not the top when it was cut, where alone it had finished in 68
+minutes. The 131,300 decap cells of 1.1 make the layout far larger for it
+than 1.0's, whose release bars passed.
+
+The configuration now sets ``patience = 6``, which doubles the time-outs
+that the run printed, and the release bars run again on a layout built from
+that commit. No design change follows from this run.
