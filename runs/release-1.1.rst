@@ -136,11 +136,14 @@ with eight threads (run release-1.1), 105 minutes::
 Every other check passed, and the record check found all 30 figures within
 their bounds of ``runs/signoff.csv``. The 20 LVS items that ran (GDS against
 the database, the macros' edges) passed; the extraction that the comparison
-needs did not finish, so LVS failed, as a time-out must. Started beside the
-power, gate-level, mutation and RTL checks, the extraction had written its
-cells but not the top when it was cut, where alone it had finished in 68
-minutes. The 131,300 decap cells of 1.1 make the layout far larger for it
-than 1.0's, whose release bars passed.
+needs did not finish, so LVS failed, as a time-out must. The extraction ran
+beside the power, gate-level, mutation and RTL checks, and had written its
+cells but not the top when it was cut, 80 minutes after its script was
+written. In make-signoff-5 it also ran beside other checks and finished in 68
+minutes under the same configuration; why it ran slower here, and from which
+point the printed 60 minutes count, were not found. The 131,300 decap cells
+that 1.1 adds are the likely reason that it runs this long at all, against
+1.0's layout, whose release bars passed; that was not measured.
 
 The configuration now sets ``patience = 6``, which doubles the time-outs
 that the run printed, and the release bars run again on a layout built from

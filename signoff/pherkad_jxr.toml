@@ -2,9 +2,8 @@
 
 include = "signoff/pherkad_jxr.limits.toml"
 design = "design.json"
-# Time-outs six times the tools' own: with 131,300 decap cells, Magic's
-# extraction for LVS takes 68 to 71 minutes on its own and was cut at 60
-# minutes while other checks ran beside it
+# Time-outs six times the tools' own: Magic's extraction for LVS took 68 and
+# 71 minutes in two whole runs and was cut at a printed 60 minutes in a third
 patience = 6
 
 [vars]
