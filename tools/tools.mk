@@ -12,6 +12,9 @@ export TOOL_HOOKS := $(CURDIR)/tools/hooks
 # Equivalence of a netlist to the RTL
 EQUIVALENCE = tools/equivalence.sh
 
+# A mutant of the RTL against the RTL, after reset
+MUTANT_EQUIVALENCE = tools/mutant_equivalence.sh
+
 # Simulation, four-state
 SIMULATE = poppy sim
 
