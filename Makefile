@@ -266,3 +266,10 @@ em:
 .PHONY: gating-proof
 gating-proof:
 	@python3 checks/gating_proof.py $(if $(filter 1,$(GATING_CONTROL)),--out $(CHECKS)/gating_control --control,--out $(CHECKS)/gating)
+
+# The quantizer's surviving ring mutant against the RTL, outside CI. MUTANT_CONTROL=1 takes a mutant that
+# changes q_start instead, so that run must find a difference.
+.PHONY: mutant-proof
+mutant-proof:
+	@MUTANT_EQUIVALENCE="$(MUTANT_EQUIVALENCE)" python3 checks/mutant_proof.py \
+	 $(if $(filter 1,$(MUTANT_CONTROL)),--out $(CHECKS)/mutant_control --control,--out $(CHECKS)/mutant)
