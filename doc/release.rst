@@ -32,9 +32,11 @@ Open in release 1.1
 - Dynamic drop is not analysed; sign-off judges static drop only.
 - The gating proof compares the quantizer with release 1.0's only for 15
   cycles from reset; the other four gated modules are proved for any depth.
-- Three control mutants survive (mutation record). The argument for mutant
-  105, in the quantizer's ring, rests on reading the RTL, since the prover ran
-  out of time on it.
+- Three control mutants survive (mutation record). Mutants 93 and 94, in the
+  coder, act only in a case that no locked run reaches. Mutant 105, in the
+  quantizer's ring, is equal to the RTL after reset: ``make mutant-proof``
+  proved it (run mutant-proof-1, commit 32eeff1, same RTL), after the
+  release's sign-off.
 - The spare flops are not on the scan chains, so production test reaches them
   only once a metal change uses them.
 

@@ -27,6 +27,7 @@ extra-drc-1.1       423b924 DRC [4]    \-        \-        \-        \-       0 
 make-signoff-5      248544c sign-off   +0.051    0         +0.090    0        0     the layout of make-signoff-4, byte for byte
 release-1.1         248544c release    +0.051    0         +0.090    0        0     FAIL: LVS extraction cut at its time-out
 rc-trace            a57f23c bench [5]  \-        \-        \-        \-       \-    gated rate-control copy: 3 of 16 random starts fail
+mutant-proof-1      32eeff1 proof      \-        \-        \-        \-       \-    mutant 105 equal to the RTL after reset
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -49,7 +50,7 @@ Records
 - First synthesis and the choice of LANES
 - First placement
 - First routed layout and whole sign-off run
-- Mutation check survivors
+- Mutation check survivors (mutant-proof-1)
 - Closure on the layout that make signoff builds (make-signoff-1 and 2)
 - Release 1.0: make-signoff-3 and the release bars
 - IR drop and electromigration at the stated load (make-signoff-3)

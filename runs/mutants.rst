@@ -47,8 +47,29 @@ Coder, ``cbp_joined`` stuck at 1 (mutant 93), and ``credit`` inverted in ``cbp_j
    HP coefficients followed by one that has would reach it.
 
 Quantizer, ``stage_valid[4]`` stuck at 1 as the condition of the ring update (mutant 105)
-   It rewrites ``complete_ring`` only in cycles where ``complete_valid`` is
-   low, and every reader of ``complete_ring`` (ring full flags, ring order and
-   the adaptive scan's inputs) takes it only with ``complete_valid``. When
-   ``complete_valid`` is high the true path wrote it on the same edge. The
-   prover ran out of time, so this rests on reading the RTL.
+   Equal to the RTL after reset (run mutant-proof-1, below). It rewrites
+   ``complete_ring`` only in cycles where ``complete_valid`` is low, and when
+   ``complete_valid`` is high the true path wrote it on the same edge. At the
+   quantizer's own ports it does differ: ``sc_comp``, ``sc_block``,
+   ``sc_first``, ``sc_parity`` and ``sc_nz`` follow ``complete_ring`` in every
+   cycle, also where ``sc_valid`` is low. The adaptive scan loads them only
+   under ``sc_valid``, and the quantizer takes the scan's ``sc_order`` back
+   only under ``complete_valid``, so the two modules together are equal. A
+   comparison of the quantizer alone, made once outside the project's checks,
+   found a difference at its ports, and none once those five outputs counted
+   only where ``sc_valid`` is high.
+
+Run mutant-proof-1 (commit 32eeff1, on the RTL of release 1.1)
+   ``make mutant-proof`` builds the quantizer and the adaptive scan, connected
+   as in the core, once from the RTL and once with mutant 105 written into
+   a copy of the quantizer. Synthesis maps the mutant; its netlist is proved
+   equal to the mutant's RTL and then compared with the RTL, both with the
+   registers free, from one cycle of reset, with ``scan_en`` held low. Both
+   claims passed, in 236 seconds at four threads, so the mutant acts as the
+   RTL after reset and no test can catch it. The pass lines name what they
+   leave aside: the controls of the reference are not examined for their
+   form, and no clock crossing is judged (the pair has one clock). With
+   ``MUTANT_CONTROL=1`` the same run takes a mutant that raises ``q_start``
+   in every read cycle, not only the first; its netlist is equal to its own
+   RTL and differs from the RTL, and the run passes only so. The mutation
+   check's own proof attempt on mutant 105 had run out of its time limit.
