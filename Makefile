@@ -267,6 +267,12 @@ em:
 gating-proof:
 	@python3 checks/gating_proof.py $(if $(filter 1,$(GATING_CONTROL)),--out $(CHECKS)/gating_control --control,--out $(CHECKS)/gating)
 
+# Two GDS files compared cell by cell and shape by shape: make gds-compare GDS_A=... GDS_B=...
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: gds-compare
+gds-compare:
+	@$(KLAYOUT_PYTHON) checks/gds_compare.py $(GDS_A) $(GDS_B)
+
 # The quantizer's surviving ring mutant against the RTL, outside CI. MUTANT_CONTROL=1 takes a mutant that
 # changes q_start instead, so that run must find a difference.
 .PHONY: mutant-proof
