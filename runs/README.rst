@@ -28,6 +28,7 @@ make-signoff-5      248544c sign-off   +0.051    0         +0.090    0        0 
 release-1.1         248544c release    +0.051    0         +0.090    0        0     FAIL: LVS extraction cut at its time-out
 rc-trace            a57f23c bench [5]  \-        \-        \-        \-       \-    gated rate-control copy: 3 of 16 random starts fail
 mutant-proof-1      32eeff1 proof      \-        \-        \-        \-       \-    mutant 105 equal to the RTL after reset
+gating-quant-1      4fd7e92 proof [6]  \-        \-        \-        \-       \-    quantizer, 1.1 against 1.0 after reset: no answer
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -39,6 +40,12 @@ fan-out alone.
 
 [5] The bench's random-start run alone, with display lines added to a copy of
 the RTL.
+
+[6] ``tools/mutant_equivalence.sh`` with release 1.0's quantizer in place of
+the RTL, inside a wrapper that adds the unused ``scan_en`` port, and release
+1.1's quantizer in place of the mutant. Release 1.1's netlist was proved equal
+to its RTL; its comparison with release 1.0 used up its 20-minute budget and
+found no relation between the registers.
 
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
