@@ -510,10 +510,10 @@ Known limitations
 This list stands as of the release. The status table in the project's README
 (section Status) is kept current and takes precedence.
 
-* Release 1.1 is signed off by ``make signoff`` on the layout of run
-  make-signoff-5 (commit 248544c); its release bars failed on a time-out of
-  LVS's extraction and run again with longer time-outs. The
-  kit's extra DRC rules are run apart by ``make extra-drc``.
+* Release 1.1 is the layout of run make-signoff-6 (commit 2efa007), signed
+  off by ``make signoff`` and by ``signoff run --release`` (run
+  release-1.1b). The kit's extra DRC rules are run apart by ``make
+  extra-drc``.
 * The design holds 50,621 cells after synthesis, above the plan's 31,000
   and below the specification's limit of 62,000. The routed layout places
   66,591 cells, spare cells and ties included, decap and fill aside.

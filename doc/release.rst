@@ -6,24 +6,25 @@ Release 1.1
 ===========
 
 Release 1.1 of Pherkad-JXR is the layout that ``make signoff`` builds from
-commit 248544c, judged whole in run make-signoff-5 on 2026-12-24 with SIGNOFF
+commit 2efa007, judged whole in run make-signoff-6 on 2026-12-24 with SIGNOFF
 PASS, the power goal met and the project's own checks passing but for one
-listed miss (the starting utilization, below). The layout repeats that of run
-make-signoff-4 (commit a1a9672) exactly: the final DEF and netlist are the
-same byte for byte, and so are the recorded figures and the pictures. It has
-the outline, pinout, pad ring, modes and limits of release 1.0, and adds the
-specification's power goal of at most 85.0 mW at the peak workload.
-``signoff run --release`` on the same layout (run release-1.1) passed every
-check but LVS, whose Magic extraction was cut at its 60-minute time-out, so
-release 1.1 is not complete. Release 1.0 stays buildable from commit 6ab1e3d.
+listed miss (the starting utilization, below). ``signoff run --release`` on
+the same layout gave SIGNOFF PASS (run release-1.1b). The layout repeats that
+of runs make-signoff-4 (commit a1a9672) and make-signoff-5 (commit 248544c)
+exactly: the final DEF and netlist are the same byte for byte, the GDS is the
+same cell for cell and shape for shape, and so are the recorded figures and
+the pictures. Between 248544c and 2efa007 the only change beside documents
+and run records is the sign-off configuration's time-outs, after the first
+release bars (run release-1.1) lost LVS to a time-out of its extraction. The
+commits after 2efa007 add checks outside the sign-off (``make mutant-proof``,
+``make gds-compare``) and change documents and run records; none touches the
+RTL, the constraints, the flow or the sign-off configuration. Release 1.1 has the outline, pinout, pad ring, modes
+and limits of release 1.0, and adds the specification's power goal of at most
+85.0 mW at the peak workload. Release 1.0 stays buildable from commit 6ab1e3d.
 
 Open in release 1.1
 -------------------
 
-- The release bars: LVS under ``signoff run --release`` failed on a
-  time-out of Magic's extraction, which takes 68 to 71 minutes on this
-  layout. The configuration now gives the tools six times their own
-  time-outs, and the bars run again on a layout built from that commit.
 - The starting utilization is 51.6% of the frozen core, against the
   specification's 53%. Clock gating took the netlist from 58,730 to 50,621
   cells, and the outline stays frozen. It is listed in ``signoff/pending``.

@@ -26,6 +26,8 @@ make-signoff-4      a1a9672 sign-off   +0.051    0         +0.090    0        0 
 extra-drc-1.1       423b924 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on power-1.1b's GDS
 make-signoff-5      248544c sign-off   +0.051    0         +0.090    0        0     the layout of make-signoff-4, byte for byte
 release-1.1         248544c release    +0.051    0         +0.090    0        0     FAIL: LVS extraction cut at its time-out
+make-signoff-6      2efa007 sign-off   +0.051    0         +0.090    0        0     the layout of make-signoff-5, DEF and GDS the same
+release-1.1b        2efa007 release    +0.051    0         +0.090    0        0     signoff --release on the layout of make-signoff-6
 rc-trace            a57f23c bench [5]  \-        \-        \-        \-       \-    gated rate-control copy: 3 of 16 random starts fail
 mutant-proof-1      32eeff1 proof      \-        \-        \-        \-       \-    mutant 105 equal to the RTL after reset
 gating-quant-1      4fd7e92 proof [6]  \-        \-        \-        \-       \-    quantizer, 1.1 against 1.0 after reset: no answer
@@ -62,7 +64,7 @@ Records
 - Release 1.0: make-signoff-3 and the release bars
 - IR drop and electromigration at the stated load (make-signoff-3)
 - Power at the peak workload (power-1.0, power-1.1a, power-1.1b, rc-trace)
-- Release 1.1: make-signoff-4, make-signoff-5 and the release bars
+- Release 1.1: make-signoff-4 to make-signoff-6 and the release bars
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
-Release 1.1: make-signoff-4, make-signoff-5 and the release bars
-================================================================
+Release 1.1: make-signoff-4 to make-signoff-6 and the release bars
+==================================================================
 
 Run make-signoff-4 is ``make signoff THREADS=8`` in a fresh clone with an
 empty build folder. It started at commit 122d8be and built every stage from
@@ -148,3 +148,47 @@ that 1.1 adds are the likely reason that it runs this long at all, against
 The configuration now sets ``patience = 6``, which doubles the time-outs
 that the run printed, and the release bars run again on a layout built from
 that commit. No design change follows from this run.
+
+make-signoff-6
+--------------
+
+Run make-signoff-6 is ``make signoff THREADS=8`` in a fresh clone of commit
+2efa007, which adds ``patience = 6`` to the configuration, with an empty
+build folder, in one make call of 188 minutes. Its verdict is that of
+make-signoff-4 and make-signoff-5 (SIGNOFF PASS, 28 passed), and the layout
+repeats exactly: the final DEF and netlist are those of make-signoff-5 byte
+for byte, ``runs/signoff.csv`` and the five committed pictures came out
+unchanged, the own checks printed the same figures with the utilization
+listed as open, and the views' read-back passed its 83 checks.
+
+The GDS differs from make-signoff-5's in its bytes. ``make gds-compare``
+found the two the same cell for cell and shape for shape (310 cells, 64
+layers), and the same for the GDS of power-1.1b's working build, which run
+extra-drc-1.1 read, so that run's result holds for the release GDS. The
+comparison tells a copy with one path taken out from the original. A second
+run of the extra rules on make-signoff-6's GDS was stopped after 47 minutes,
+once the comparison had settled it, to leave the cores to the release bars.
+
+The Magic extraction inside LVS took 85 minutes, from 17:31 to 18:56 by its
+files, beside the other checks and beside equivalence and proof runs and
+that run of the extra rules outside the sign-off (68 minutes in
+make-signoff-5).
+
+Release bars, second run
+------------------------
+
+``signoff run --release`` on make-signoff-6's layout, in its own output
+folder with eight threads (run release-1.1b), 99 minutes::
+
+    signoff 1.6d: pherkad_jxr (block, ihp-sg13g2)
+    PASS  slack        78 of 78 items passed
+    PASS  power        5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       30 of 30 items passed
+    SIGNOFF PASS pherkad_jxr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed, and the record check found all 30 figures within their
+bounds of ``runs/signoff.csv``. The Magic extraction inside LVS took
+69 minutes, with no other run beside the release bars.
