@@ -39,54 +39,43 @@ RING_MUTANT = """      complete_valid <= 1'b0;
 START = "q_start <= read_go && !read_started;"
 START_MUTANT = "q_start <= read_go;"
 
-PAIR = """module jxr_pair (
-  input  logic                  clk,
-  input  logic                  clk_rst_n,
-  input  logic                  clk_flush,
-  input  logic                  scan_en,
-  input  logic                  q_may_start,
-  output logic                  q_start,
-  output logic                  q_done,
-  output logic                  q_comp_done,
-  input  logic [1:0][3:0][7:0]  slot_qp,
-  input  logic [1:0][15:0][1:0] qidx_set,
-  output logic                  q_re,
-  output logic                  q_we,
-  output logic                  q_bank,
-  output logic [2:0]            q_ram,
-  output logic [8:0]            q_addr,
-  output logic [63:0]           q_wdata,
-  input  logic [63:0]           q_rdata,
-  input  logic                  c_si_parity,
-  output logic [2:0][63:0]      c_nzword,
-  output logic [2:0][15:0]      c_cbp
-);
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*((?:\[[^\]]*\])*)\s*(\w+)\s*,?\s*$", re.MULTILINE)
 
-  logic        sc_valid;
-  logic [1:0]  sc_comp;
-  logic [3:0]  sc_block;
-  logic        sc_first;
-  logic        sc_parity;
-  logic [14:0] sc_nz;
-  logic [59:0] sc_order;
-  logic        si_we;
-  logic        si_parity;
-  logic [1:0]  si_comp;
-  logic [5:0]  si_word;
-  logic        si_nonzero;
 
-  jxr_quant u_quant (.*);
-  jxr_ascan u_ascan (.*);
-endmodule
-"""
+def ports(text, module):
+    """The ANSI port list of a module: (direction, range, name) in order"""
+    header = re.search(rf"^module {module}\b.*?^\);", text, flags=re.MULTILINE | re.DOTALL)
+    if not header:
+        sys.exit(f"mutant-proof: no port list of {module}")
+    return PORT.findall(header.group(0))
+
+
+def pair(quant, ascan):
+    """The quantizer and the adaptive scan as the core connects them: a port that one drives and the other
+    reads becomes a net, and every other port of either becomes a port of the pair"""
+    both = ports(quant, "jxr_quant") + ports(ascan, "jxr_ascan")
+    directions = {}
+    for direction, _, name in both:
+        directions.setdefault(name, set()).add(direction)
+    outside, nets = {}, {}
+    for direction, width, name in both:
+        if directions[name] == {"input", "output"}:
+            if direction == "output":
+                nets[name] = width
+        else:
+            outside.setdefault(name, f"{direction:6} logic {width:20} {name}")
+    return ("module jxr_pair (\n  " + ",\n  ".join(outside.values()) + "\n);\n\n"
+            + "".join(f"  logic {width:20} {name};\n" for name, width in nets.items())
+            + "\n  jxr_quant u_quant (.*);\n  jxr_ascan u_ascan (.*);\nendmodule\n")
 
 
 def write_sources(folder, quant):
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "jxr_pair.sv").write_text(PAIR)
+    ascan = (pathlib.Path("rtl") / "jxr_ascan.sv").read_text()
+    (folder / "jxr_pair.sv").write_text(pair(quant, ascan))
     (folder / "jxr_quant.sv").write_text(quant)
-    for name in ("jxr_ascan.sv", "jxr_icg.sv"):
-        (folder / name).write_text((pathlib.Path("rtl") / name).read_text())
+    (folder / "jxr_ascan.sv").write_text(ascan)
+    (folder / "jxr_icg.sv").write_text((pathlib.Path("rtl") / "jxr_icg.sv").read_text())
 
 
 def compare(out, old, new):
@@ -96,7 +85,9 @@ def compare(out, old, new):
         sys.exit(f"mutant-proof: the text to mutate is not found once in rtl/jxr_quant.sv: {old.strip()[:60]}")
     write_sources(out / "src" / "rtl", quant)
     write_sources(out / "src" / "mutant", quant.replace(old, new))
-    command = shlex.split(os.environ.get("MUTANT_EQUIVALENCE", "tools/mutant_equivalence.sh"))
+    if not os.environ.get("MUTANT_EQUIVALENCE"):
+        sys.exit("mutant-proof: MUTANT_EQUIVALENCE is not set; run it through make mutant-proof")
+    command = shlex.split(os.environ["MUTANT_EQUIVALENCE"])
     result = subprocess.run(command + ["jxr_pair", str(out / "src" / "rtl"), str(out / "src" / "mutant"),
                                        str(out / "eq")], capture_output=True, text=True)
     (out / "tool.log").write_text(result.stdout + result.stderr)
