@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Static drop map of one supply net, from the voltage file of a sign-off run's drop analysis.
 
-python3 checks/drop_map.py VOLTAGE_CSV SUPPLY_VOLTS OUTPUT_PNG [--net VSS] [--die 3033] [--bin 12]
+python3 checks/drop_map.py VOLTAGE_CSV SUPPLY_VOLTS OUTPUT_PNG [--net VSS] [--die 3005] [--bin 12]
 Each pixel is the worst drop of the cell pins inside one bin; white is no pin.
 """
 import argparse
@@ -36,7 +36,7 @@ def main():
     parser.add_argument("voltages")
     parser.add_argument("supply", type=float, help="the rail's voltage at the corner, 0 for a ground net")
     parser.add_argument("output")
-    parser.add_argument("--die", type=float, default=3033.0)
+    parser.add_argument("--die", type=float, default=3005.0)
     parser.add_argument("--bin", type=float, default=12.0)
     args = parser.parse_args()
 

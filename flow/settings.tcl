@@ -14,12 +14,12 @@ setting TIEHI_CELL_AND_PORT {sg13g2_tiehi L_HI}
 setting TIELO_CELL_AND_PORT {sg13g2_tielo L_LO}
 
 # Floorplan
-# Outline frozen with the RTL: 53% starting utilization of the frozen netlist, and the pad band of IO_LENGTH,
+# Outline of release 1.2: 53% starting utilization of release 1.1's netlist, and the pad band of IO_LENGTH,
 # bond pads, seal ring and CORE_MARGIN on each side
 setting CORE_UTILIZATION 53
-setting CORE_WIDTH 2317.44
-setting CORE_HEIGHT 2320.92
-setting DIE_SIZE 3033
+setting CORE_WIDTH 2289.12
+setting CORE_HEIGHT 2286.90
+setting DIE_SIZE 3005
 setting CORE_MARGIN 36
 setting IO_LENGTH 180
 setting IO_BONDPAD_SIZE 70
