@@ -823,6 +823,42 @@ Pad row between corners                         3,029 - 2 x 140 - 2 x 180 (corne
 Longest row (west, 24 pads)                     24 x 80 um                                      1,920 um
 =============================================== =============================================== =============
 
+Releases 1.0 and 1.1 use this outline, a core of 2317.44 x 2320.92 um on the
+placement grid in a 3,033 um die. Release 1.1's clock gating took the
+synthesized netlist from 58,730 to 50,621 cells, so that it filled that core to
+only 51.6% at the start. Release 1.2 sizes the core again, from release 1.1's
+netlist, with the same pad band:
+
+=============================================== =============================================== =============
+Item                                            Arithmetic                                      Figure
+=============================================== =============================================== =============
+Cells and macros, release 1.1 netlist           synthesized cell area plus macro area           2,776,521 um2
+Core area                                       2,776,521 / 0.53                                5.239 mm2
+Core side                                       square root of 5.239 mm2                        2,288.8 um
+Core on the placement grid                      4,769 sites of 0.48 um, 605 rows of 3.78 um     2289.12 x 2286.90 um
+Starting utilization                            2,776,521 / (2289.12 x 2286.90)                 53.0%
+Die side                                        2,289 + 2 x 356, and the 4 um that the first    3,005 um
+                                                outline kept for rounding
+Pad row between corners                         3,005 - 2 x 140 - 2 x 180                       2,365 um
+West pitch (24 pads)                            2,365 / 24                                      98.5 um
+South pitch (22 pads), north west half (11)     2,365 / 22, 1,182.5 / 11                        107.5 um
+North east half (4)                             1,182.5 / 4                                     295.6 um
+East (17 pads, packed around ``code_clk``)      80 um cells with 2 um gaps                      82 um
+=============================================== =============================================== =============
+
+The die is 9,030,025 um2. The pads keep their order, sides and groups, so each
+pad moves along its side by at most the 28 um that the shorter row takes from
+the side, and the six VDD and six VSS pads keep their places in the order. The
+west row's 24 pad cells of 80 um leave 18.5 um between neighbours (19.7 um on
+the 3,033 um die), and each 70 um bond pad lies within its own cell's width.
+
+Inside the core the SRAM columns keep their 140 um gap and their channels, so
+only the bands shrink. Across, the west and east bands lose 14 um each (290 um
+against 304 um). Down, the three row pairs and the quantizer map take
+2,028.88 um, and the four bands between them are 64.26 um on the row grid
+(71.82 um before). The floorplan script derives every one of these from the
+netlist and the settings and prints them.
+
 The plan started from an estimate of 0.66 mm2 of cells (31,000 cells), which
 gave a core of 2,177 um. The cell area above is that of the first synthesis
 (run record "First synthesis and the choice of LANES"), and the figures move
