@@ -124,7 +124,8 @@ early: place
 
 # Floorplan and scan targets on the placed design
 check: place
-	@$(STAGE) check "$(PLACED_DEF) $(SYNTH_NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/check_floorplan.tcl" "" \
+	@$(STAGE) check "$(PLACED_DEF) $(SYNTH_NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/check_floorplan.tcl \
+	 $(BUILD)/place/reports/summary.txt $(BUILD)/grid/power_sources.toml signoff/$(DESIGN_TOP).toml" "" \
 	 openroad -no_init -exit flow/check_floorplan.tcl
 
 # Pictures of the routed chip and of the SRAM array

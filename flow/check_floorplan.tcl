@@ -329,6 +329,18 @@ set balance [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
 verdict scan_balance [expr {$balance <= 1}] "chains 0 and 1 differ by $balance flops"
 verdict scan_coverage [expr {$stitched == $flops}] "$stitched of $flops scan flops on a chain"
 
+# Supply feed points of the sign-off configuration, where the grid stage put the supply pads' ring joints
+set written [read [open $build/grid/power_sources.toml]]
+set configured [read [open [file join [file dirname [info script]] .. signoff $top.toml]]]
+set bad {}
+foreach net {VDD VSS} {
+    if {![regexp -line "^sources.$net = (.*)\$" $written -> expected]} { error "check_floorplan: no $net sources from the grid stage" }
+    if {![regexp -line "^sources.$net = (.*)\$" $configured -> given]} { error "check_floorplan: no $net sources in the sign-off configuration" }
+    if {$given ne $expected} { lappend bad $net }
+}
+verdict power_sources [expr {![llength $bad]}] \
+    [expr {[llength $bad] ? "the sign-off configuration's $bad sources differ from the grid stage's" : "the sign-off configuration feeds VDD and VSS at the grid's pad joints"}]
+
 foreach name $pending {
     puts "note  floorplan_$name is listed in signoff/pending"
 }

@@ -46,8 +46,8 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # Where each core supply pad meets its ring segment, as the grid stage writes them
-sources.VDD = [["TopMetal1", 2697.04, 1435.00], ["TopMetal2", 809.00, 2698.24], ["TopMetal2", 1965.00, 2698.24], ["TopMetal2", 1027.00, 333.32], ["TopMetal2", 2115.00, 333.32], ["TopMetal1", 335.60, 1367.00]]
-sources.VSS = [["TopMetal1", 2684.04, 1353.00], ["TopMetal2", 701.00, 2685.24], ["TopMetal2", 2264.00, 2685.24], ["TopMetal2", 918.00, 346.32], ["TopMetal2", 2224.00, 346.32], ["TopMetal1", 348.60, 1267.00]]
+sources.VDD = [["TopMetal1", 2668.72, 1421.00], ["TopMetal2", 804.00, 2664.22], ["TopMetal2", 1946.00, 2664.22], ["TopMetal2", 1019.00, 333.32], ["TopMetal2", 2094.00, 333.32], ["TopMetal1", 335.60, 1355.00]]
+sources.VSS = [["TopMetal1", 2655.72, 1339.00], ["TopMetal2", 696.00, 2651.22], ["TopMetal2", 2242.00, 2651.22], ["TopMetal2", 911.00, 346.32], ["TopMetal2", 2201.00, 346.32], ["TopMetal1", 348.60, 1256.00]]
 
 # Scan, added by the layout flow
 
