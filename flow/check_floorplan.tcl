@@ -329,6 +329,13 @@ set balance [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
 verdict scan_balance [expr {$balance <= 1}] "chains 0 and 1 differ by $balance flops"
 verdict scan_coverage [expr {$stitched == $flops}] "$stitched of $flops scan flops on a chain"
 
+# Spare groups within reach of every logic cell, as the placement summary counts them
+set summary [read [open $build/place/reports/summary.txt]]
+if {![regexp -line {^spare_reach_um ([0-9.]+), ([0-9]+) cells beyond} $summary -> farthest beyond]} {
+    error "check_floorplan: no spare reach in the placement summary"
+}
+verdict spare_reach [expr {$beyond == 0}] "farthest logic cell $farthest um from a spare group, $beyond beyond $::env(SPARE_REACH) um"
+
 # Supply feed points of the sign-off configuration, where the grid stage put the supply pads' ring joints
 set written [read [open $build/grid/power_sources.toml]]
 set configured [read [open [file join [file dirname [info script]] .. signoff $top.toml]]]

@@ -303,11 +303,19 @@ proc spare_distance {x y} {
     return $nearest
 }
 
-set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
-for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+# The grid's points are spread evenly over the core at SPARE_PITCH or a little less, so that its last column and
+# row stand as near the core's edges as its first. Stepped from one corner, a core a few um short of a whole
+# number of pitches left a 189 um strip along two edges to the fill-in below.
+set spare_columns [expr {int(ceil([$core dx] / double($::env(SPARE_PITCH) * $dbu)))}]
+set spare_rows [expr {int(ceil([$core dy] / double($::env(SPARE_PITCH) * $dbu)))}]
+set pitch_x [expr {[$core dx] / double($spare_columns)}]
+set pitch_y [expr {[$core dy] / double($spare_rows)}]
+for {set spare_column 0} {$spare_column < $spare_columns} {incr spare_column} {
+    for {set spare_row 0} {$spare_row < $spare_rows} {incr spare_row} {
+        set x [expr {round([$core xMin] + ($spare_column + 0.5) * $pitch_x)}]
+        set y [expr {round([$core yMin] + ($spare_row + 0.5) * $pitch_y)}]
         lassign [spare_site $x $y] sx sy
-        if {abs($sx - $x) <= $pitch / 2 && abs($sy - $y) <= $pitch / 2} { add_spare_site $sx $sy }
+        if {abs($sx - $x) <= $pitch_x / 2 && abs($sy - $y) <= $pitch_y / 2} { add_spare_site $sx $sy }
     }
 }
 set on_grid [llength $sites]
