@@ -121,6 +121,26 @@ An input edge slower than 0.5 ns at the pad eats into that input's budget. At
 the fast corner a 16 mA pad rises in 1.84 ns and falls in 1.50 ns into the
 10 pF (the specification, section Host link timing).
 
+The 10 pF lies beyond every output pad's own Liberty limit, but inside its
+delay tables, and the edges on the board are slower than the pads' 1.2 ns slew
+limit. The chip is timed with these edges (10% to 90%, into 10 pF, in release
+1.1's sign-off run):
+
+=================== ============== ============ ======== ======= =======
+Pad                 Outputs        Load limit   Slow     Typical Fast
+=================== ============== ============ ======== ======= =======
+``IOPadOut16mA``    all but        2.10 pF      3.75 ns  2.45 ns 1.73 ns
+                    ``ring_so``
+``IOPadOut4mA``     ``ring_so``    0.66 pF      14.2 ns  9.2 ns  6.4 ns
+=================== ============== ============ ======== ======= =======
+
+``ring_so`` keeps the weak pad because it toggles at most once in each 100 ns
+ring period, which limits its switching noise on the pad ring. Its 14.2 ns
+edge falls inside the 55 ns in which it may change, so the next device in the
+ring must accept an input edge of 15 ns and sample it with the 45 ns of setup
+left. A board that puts more than 10 pF on ``ring_so`` slows that edge further,
+and the tables of the 4 mA pad end at 10 pF.
+
 In the product, ``test_mode[1:0]``, ``scan_en`` and ``scan_in[2:0]`` are tied
 low, and ``scan_out[2:0]`` may be left open or brought to test points. With
 ``test_mode`` at 00 the chip ignores ``scan_en`` and holds ``scan_out`` at 000.

@@ -68,9 +68,12 @@ reason = "lockup latch where chain 2 passes from hst_clk to ring_clk"
 name = ["u_pad_n11_hst_credit/pad", "u_pad_e02_code_data0/pad", "u_pad_e03_code_data1/pad", "u_pad_e04_code_data2/pad",
         "u_pad_e05_code_data3/pad", "u_pad_e06_code_inv/pad", "u_pad_e09_code_clk/pad", "u_pad_e10_code_valid/pad",
         "u_pad_e11_code_eos/pad", "u_pad_e13_code_data4/pad", "u_pad_e14_code_data5/pad", "u_pad_e15_code_data6/pad",
-        "u_pad_e16_code_data7/pad", "u_pad_s05_ring_so/pad", "u_pad_s20_scan_out0/pad", "u_pad_s21_scan_out1/pad",
-        "u_pad_s22_scan_out2/pad"]
-reason = "the board's 10 pF lies beyond the output pad's Liberty limit of about 2.1 pF but inside its delay tables"
+        "u_pad_e16_code_data7/pad", "u_pad_s20_scan_out0/pad", "u_pad_s21_scan_out1/pad", "u_pad_s22_scan_out2/pad"]
+reason = "the board's 10 pF lies beyond the 16 mA output pad's Liberty limit of 2.1 pF but inside its delay tables (to 15 pF), and gives a 3.75 ns edge at the slow corner, which the integration notes state"
+
+[[timing.macro_pin]]
+name = ["u_pad_s05_ring_so/pad"]
+reason = "the board's 10 pF lies beyond the 4 mA output pad's Liberty limit of 0.66 pF, at the end of its delay tables (to 10 pF), and gives a 14.2 ns edge at the slow corner inside the 55 ns in which ring_so may change; the integration notes state the edge and what the next device in the ring must accept"
 
 # Bond pads over the pad ring, from the flow platform
 
