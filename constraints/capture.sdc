@@ -1,6 +1,11 @@
 # Scan capture at the functional periods
 source [file join [file dirname [info script]] functional.sdc]
 
+# Transitions
+# Data launched by clk is held to the layout's 1.0 ns. No board pin carries clk data in this mode, so the
+# limit leaves the pads' own edges into the board's load to their tables.
+set_max_transition -data_path 1.0 [get_clocks clk]
+
 # Test pins
 # Scan mode holds test_mode at 01, and scan_en stays low through the capture pulses.
 set_case_analysis 1 [get_ports {test_mode[0]}]

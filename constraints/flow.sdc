@@ -1,6 +1,13 @@
 # Layout constraints: the functional clocks with the test pins left free
 source [file join [file dirname [info script]] functional.sdc]
 
+# Transitions
+# The library's own limit of 2.5 ns is the last point of its delay tables, and a data edge that slow takes a
+# sixth of the core period on its own. The layout holds every pin to 1.0 ns, an eighth of the period rounded
+# down and inside the tables' 1.26 ns point. The clock trees aim at 0.15 ns. The pins that face the board keep
+# their pads' edges, which no repair can change.
+set_max_transition 1.0 [current_design]
+
 # Forwarded clock before the tree
 # Until the clock tree is built the clocks are ideal, and code_clk would leave out the delay of its own output pad
 # into the board's load. We give it the slow corner's pad delay as latency for setup, and leave hold at the code

@@ -616,6 +616,21 @@ run at 25 MHz (40 ns, 1.2 ns setup uncertainty). Each crossing goes through a
 ``jxr_sync`` (two flops) or an asynchronous FIFO with Gray pointers, and the
 configuration word crosses by request and acknowledge while it is held still.
 
+Transitions
+-----------
+
+The library allows 2.5 ns on a data pin, the last point of its delay tables.
+Release 1.1 had no limit of its own, and its worst setup path ran at 1.0 to
+1.5 ns edges, where two cells (a ``nand3_1`` and an ``a21oi_1``) took 3.3 ns
+of the period between them. From release 1.2 every pin is held to 1.0 ns, an eighth of the
+8.333 ns period rounded down. That lies inside the tables' 1.26 ns point, so
+that no delay is read off the coarse span from 1.26 to 2.5 ns. The layout
+repairs to it with a 20% margin, and sign-off judges it on every pin that clk
+data reaches in the functional and capture modes. The output pads' edges into
+the board's 10 pF are the pads' own (3.75 ns for a 16 mA pad at the slow
+corner) and are given in the integration notes. The clock trees keep their own
+aim of 0.15 ns.
+
 Clock trees
 -----------
 
