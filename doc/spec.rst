@@ -879,7 +879,8 @@ gave a core of 2,177 um. The cell area above is that of the first synthesis
 (run record "First synthesis and the choice of LANES"), and the figures move
 with it as the design changes. The floorplan script computes the core from the
 netlist itself and rounds it to the placement grid. The pads of each side fit
-their row, the west side with 469 um to spare.
+their row, the west side with 445 um to spare on release 1.2's die (469 um on
+the first outline).
 
 The data flows from west to east:
 
@@ -911,39 +912,43 @@ signal nets on the pins of its four macros, counted by the floorplan script
 from the netlist. Ties are left out, because their cells sit at the pins. Each
 macro brings about 140 nets of its own (data in 64, data out 64, address 9,
 three enables), and the BIST port adds about 16 shared by all four (the two-bit
-pattern, address and enables), which makes 576, the count that the script finds
-in the first netlist. Metal3 and Metal5 run horizontally at a 0.42 um pitch,
-4.76 tracks per um for the two, and we give 60% of them to these nets (2.86 a
-um), the rest going to pin access and the cells:
+pattern, address and enables), which made 576 in the first netlist. Each read
+data net counts twice, because the word that its capture flop registers leaves
+the channel east as a net of its own, so the script counts 832 in releases 1.1
+and 1.2. Metal3 and Metal5 run horizontally at a 0.42 um pitch, 4.76 tracks per
+um for the two, and 65% of them go to these nets (3.10 a um), the rest to pin
+access and the cells:
 
 .. code::
 
-   channel = 576 / 2.86 = 202 um, 204 um on the row grid (at least 60 um)
+   channel = 832 / 3.10 = 268.8 um, 272.16 um on the row grid (at least 60 um)
 
 As a check, the busiest cut of a channel, at the gap between the columns,
 carries about 360 nets: the 128 registered read bits of the west pair going
 east, the two 64-bit write buses of pass one going to the east pair, the
 quantizer's 64-bit write-back bus going to the west pair, and about 40
-addresses and enables. They need 126 um at the same share, so the pins set the
+addresses and enables. They need 116 um at the same share, so the pins set the
 height. The cells of a channel (256 capture flops, write muxes, hold delay
 cells and BIST expansion, about 30,000 um2) fill only 30 um of rows at 60% over
 its 1,600 um length. The channels carry no placement blockage, because a
 partial one kept the placer out of them and pulled the capture flops away from
-the pins. The first placement left them at 42, 34 and 40% density.
+the pins.
 
-The columns then stack up as three pairs of 2 x 191.34 um of macros and a 204
-um channel, with the quantizer map (64.36 um) against the north edge:
+The columns then stack up as three pairs of 2 x 191.34 um of macros and a
+272.16 um channel, with the quantizer map (64.36 um) against the north edge.
+On release 1.2's core:
 
 .. code::
 
-   3 x (2 x 191.34 + 204) + 64.36 = 1,824 um of the 2,317 um core
-   (2,317 - 1,824) / 4            = 123 um for each of the four bands between
+   3 x (2 x 191.34 + 272.16) + 64.36 = 2,028.88 um of the 2,286.90 um core
+   (2,286.90 - 2,028.88) / 4         = 64.5 um for each of the four bands between
 
-The script rounds the bands to 121 um on the row grid. Across, two macros and a
-40 um gap between the columns take 1,609 um, which leaves the west and east
-bands 354 um each. The gap between the columns has a soft blockage and is left
-to routing, and the macro halos are 10 um. These figures follow the netlist,
-and the floorplan script prints the counts and heights that it used.
+The script rounds the bands down to 64.26 um on the row grid. Across, two
+macros and a 140 um gap between the columns take 1,708.96 um, which leaves the
+west and east bands 290 um each. The gap between the columns has a soft
+blockage and is left to routing, and the macro halos are 10 um. These figures
+follow the netlist, and the floorplan script prints the counts and heights
+that it used.
 
 Power grid
 ==========
