@@ -8,6 +8,8 @@ the kit's data where it rests on a figure, and the specification carries the
 fix. R13 to R18 came from a second reading of the plan, and R19 to R22 from a
 reading of the first routed layout and its sign-off run. R23 to R27 came from
 a review of the register clock gating of release 1.1 before its RTL change.
+R28 to R31 came from a reading of release 1.1's signed-off layout, and R32 to
+R34 from a review of release 1.2's outline before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -278,12 +280,89 @@ a review of the register clock gating of release 1.1 before its RTL change.
        proved equal for any depth and the quantizer for 15 cycles from reset.
        Mutants ran again and new survivors are listed.
      - ``make gating-proof``; mutants
+   * - R28
+     - The worst setup path of release 1.1 (+0.051 ns in func and capture at
+       the slow corner) is five cells from the coder's ``c_ram[0]`` to
+       ``A_MEN`` of bank 0 RAM 5, at 1.0 to 1.5 ns edges: an ``inv_2`` into
+       333 fF, then a ``nand3_1`` into 105 fF with 1.75 ns of delay. No data
+       transition limit was set, so the library's 2.5 ns judged, and the
+       repair stopped at its slack margin with the path slow rather than long.
+     - medium
+     - A 1.0 ns limit from the period and the library's tables (the
+       specification, section Transitions), repaired in the layout and judged
+       by sign-off on clk data in func and capture.
+     - sign-off electrical and slack; run record "Release 1.2 layout"
+   * - R29
+     - ``ring_so`` is a 4 mA pad into the 10 pF board load, 15 times its
+       0.66 pF limit, with a 14.2 ns edge at the slow corner, while the
+       board-load exception's reason gave about 2.1 pF, true only for the
+       16 mA pads.
+     - low
+     - The pad stays, since the ring toggles at most once in 100 ns. It has an
+       exception of its own with its limit and edge, and the integration notes
+       give every output pad's edge and what the next ring device must accept.
+     - sign-off electrical; integration notes, section Signal pads
+   * - R30
+     - Release 1.1 needed 1,660 hold cells, most on scan shift hops and
+       register paths between clk leaves, because the chains were stitched
+       by location before the clock tree existed.
+     - medium
+     - The chains are ordered again after the tree, leaf by leaf, with the
+       lockup latch, the domain order and the synchronizer rule kept.
+     - hold cells by end point; scan shift simulation; run record "Scan
+       chains by clock leaf"
+   * - R31
+     - The read mux's select reached its 64 bits through repeater chains in the
+       east band, and 6,554 timing-repair and 4,596 design-repair cells stood
+       among 66,591 placed.
+     - low
+     - The select's drivers are placed from the array.
+     - repeaters on the select and repair cells by origin; run record "Read
+       mux select"
+   * - R32
+     - The drop analysis still fed each rail at release 1.1's six points. On
+       the 3,005 um die three of them lay inside the pad cells (VDD east at
+       x = 2697.04 against a ring at 2668.72, VDD north at y = 2698.24 against
+       2664.22), on no wire of their net, and the others 7 to 23 um along the
+       ring from their pads.
+     - high
+     - The sign-off configuration takes the grid stage's points, and the
+       floorplan check fails where the two differ.
+     - floorplan check in CI; sign-off IR; EM check
+   * - R33
+     - Stepped from the core's corner, the 200 um spare grid had 11 columns on
+       the 2,289 um core, its last 189 um from the east edge, and three cells
+       near (2600, 2374) lay 151.7 um from any group against the 150 um
+       promised.
+     - low
+     - The grid is spread evenly over the core (12 by 12 points, at most
+       191 um apart), and the floorplan check fails on any cell beyond reach.
+     - floorplan check in CI (133.8 um at placement); spare map of the final
+       layout
+   * - R34
+     - The specification's Channels section still derived 202 um channels from
+       576 nets at 60% of the tracks, a 40 um column gap and 354 um side bands,
+       while the script counts 832 nets at 65% and builds 272.16 um channels
+       with a 140 um gap. At the written 60% the 832 nets would need 291 um.
+     - low
+     - The section is derived again from the script's count and share and
+       release 1.2's core.
+     - floorplan log against the specification
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and
 core size, the SRAM read budget (about 1.0 ns of slack after derate), host
 input capture with hold padding, a first static drop model, the BIST_EN entry
 sequence and the bus-invert rule.
+
+The review of release 1.2's outline worked five cases and found these sound
+apart from R32 and R33. On the west side the 24 pads at a 98.5 um pitch leave
+gaps of 18 to 19 um, which the kit's I/O fillers close exactly, and bond pads
+28 to 29 um apart. The host link's pads and their flops moved by at most 10 um,
+and the port registers' clock spread was 0.034 ns after the trial tree. The
+272.16 um channels still exceed the 268.8 um that their nets need, and global
+routing had no overflow. The grid is that of release 1.1 on a smaller core, and
+decap came to 4.19 nF in the row gaps (4.47 nF in release 1.1).
 
 Two points stay open. A macroblock with a component that has no LP or no HP
 symbols can take up to 4 cycles more than its nonzero count in pass two. The
