@@ -63,7 +63,10 @@ setting GPL_TIMING_DRIVEN 0
 setting READ_MUX_DENSITY 0.5
 setting HIGH_FANOUT_LOADS 1000
 setting HIGH_FANOUT_GROUP 8
-setting HIGH_FANOUT_CELLS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The kept levels are not repaired, so their cells must meet the 1.0 ns transition limit alone. A buf_2 leaf
+# over a sparse group of reset pins reached 1.32 ns at the slow corner. These nets hardly switch, so the larger
+# leaves cost area only.
+setting HIGH_FANOUT_CELLS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 setting HIGH_FANOUT_KEPT_LEVELS 2
 setting HOST_LINK_PORTS {^(hst_data|hst_valid|hst_sos|code_credit|hst_credit|code_data|code_inv|code_valid|code_eos)(\[[0-9]+\])?$}
 setting READ_MUX_REGISTERS {u_core.u_cbuf.q_rdata* u_core.u_cbuf.c_rdata* u_core.u_cbuf.q_source_capture* u_core.u_cbuf.c_source_capture*}
