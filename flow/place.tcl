@@ -115,10 +115,15 @@ puts [format "place: %d host link registers at their pads, the farthest %.1f um 
 # Read mux in the east band
 # The two twelve-way muxes behind the capture flops take 768 inputs from all three channels. Left to itself,
 # the placer puts them at the centre of those inputs, between the columns, and the middle channel and the gap
-# between the columns then overflow. A region along the east edge of the array, from the lowest channel to
-# the highest, holds the muxes, their registers and their select registers, so that read data leave each
-# channel east and turn in the east band, beside the quantizer and coder. The placer keeps other cells out
-# of a region, so its width is set from the mux's own area.
+# between the columns then overflow. Regions along the east edge of the array hold the muxes, their registers
+# and their select registers, so that read data leave each channel east and turn in the east band, beside the
+# quantizer and coder.
+# In a single strip over all three channels the select was decoded at one end, and its decoded lines ran the
+# whole 1700 um to the mux bits through chains of repair buffers. So the strip is cut by channel. The gates
+# that read one channel alone, with the select decoding that only they use, go to a box at the east end of
+# that channel. The select registers and the decoding that the channels share go to the middle channel's box,
+# and the gates that merge the channels, with the read data registers, to the strip between the channels. The
+# placer keeps other cells out of a region, so each box's width is set from its own cells' area.
 set mux_registers [get_cells $::env(READ_MUX_REGISTERS)]
 set mux_cells {}
 foreach cell [get_fanin -to [get_pins -of_objects $mux_registers -filter "direction == input"] -only_cells] {
@@ -127,28 +132,145 @@ foreach cell [get_fanin -to [get_pins -of_objects $mux_registers -filter "direct
     if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
     lappend mux_cells $inst
 }
-set mux_area 0.0
-foreach inst $mux_cells {
-    set mux_area [expr {$mux_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-}
+
 set east 0
-set bottoms {}
-set tops {}
+set lower {}
+set upper {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(COEFFICIENT_RAM)} continue
     set box [$inst getBBox]
     set east [expr {max($east, [$box xMax])}]
-    if {[$inst getOrient] eq "MX"} { lappend bottoms [$box yMax] } else { lappend tops [$box yMin] }
+    if {[$inst getOrient] eq "MX"} { lappend lower [$box yMax] } else { lappend upper [$box yMin] }
 }
-set channel_bottom [tcl::mathfunc::min {*}$bottoms]
-set channel_top [tcl::mathfunc::max {*}$tops]
+set mux_channels {}
+foreach bottom [lsort -integer -unique $lower] {
+    lappend mux_channels [list $bottom [tcl::mathfunc::min {*}[lmap y $upper { expr {$y > $bottom ? $y : 1e12} }]]]
+}
+set middle [expr {[llength $mux_channels] / 2}]
+proc channel_of {y} {
+    set index 0
+    foreach channel $::mux_channels {
+        if {$y >= [lindex $channel 0] && $y <= [lindex $channel 1]} { return $index }
+        incr index
+    }
+    return ""
+}
+
+# Channels that each gate reads, from the capture flops behind it
+set capture_channel [dict create]
+foreach inst $::capture_flops {
+    lassign [$inst getLocation] x y
+    dict set capture_channel [get_full_name [sta::db_inst_to_sta $inst]] [channel_of $y]
+}
+set reads [dict create]
+foreach inst $mux_cells {
+    if {[regexp {df|dl} [[$inst getMaster] getName]]} continue
+    set channels {}
+    set cell [sta::db_inst_to_sta $inst]
+    foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells] {
+        set name [get_full_name $start]
+        if {[dict exists $capture_channel $name]} { lappend channels [dict get $capture_channel $name] }
+    }
+    dict set reads [$inst getName] [lsort -unique $channels]
+}
+
+# Select decoding goes with the mux gates that it reaches first.
+proc select_channels {inst} {
+    set channels {}
+    set seen [dict create]
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set next [$load getInst]
+                set name [$next getName]
+                if {[dict exists $seen $name] || ![dict exists $::reads $name]} continue
+                dict set seen $name 1
+                if {[llength [dict get $::reads $name]]} {
+                    lappend channels {*}[dict get $::reads $name]
+                } else {
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    lsort -unique $channels
+}
+set select_registers [dict create]
+foreach cell [get_cells $::env(READ_MUX_SELECT_REGISTERS)] {
+    dict set select_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set select_cone [dict create]
+foreach cell [get_fanout -from [get_pins -of_objects [get_cells $::env(READ_MUX_SELECT_REGISTERS)] -filter "direction == output"] -only_cells] {
+    if {[get_full_name $cell] eq ""} continue
+    dict set select_cone [[sta::sta_to_db_inst $cell] getName] 1
+}
+set members [dict create]
+set select_cells {}
+set select_buffers {}
+foreach inst $mux_cells {
+    set name [$inst getName]
+    if {![dict exists $reads $name]} {
+        set place [expr {[dict exists $select_registers $name] ? $middle : "merge"}]
+    } elseif {[llength [dict get $reads $name]]} {
+        set channels [dict get $reads $name]
+        set place [expr {[llength $channels] == 1 ? $channels : "merge"}]
+    } else {
+        set channels [select_channels $inst]
+        set place [expr {[llength $channels] == 1 ? $channels : $middle}]
+        if {[dict exists $select_cone $name]} {
+            lappend select_cells $name
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend select_buffers $inst }
+        }
+    }
+    dict lappend members $place $inst
+}
+
 set left [expr {$east + round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
-set width [expr {round($mux_area / $::env(READ_MUX_DENSITY) / ($channel_top - $channel_bottom))}]
-set region [odb::dbRegion_create $block read_mux]
-odb::dbBox_create $region $left $channel_bottom [expr {$left + $width}] $channel_top
-set group [odb::dbGroup_create $region read_mux]
-foreach inst $mux_cells { $group addInst $inst }
-puts [format "place: %d cells of the read mux in a strip %.0f um wide" [llength $mux_cells] [expr {$width / double($dbu)}]]
+set gaps {}
+for {set index 1} {$index < [llength $mux_channels]} {incr index} {
+    lappend gaps [list [lindex $mux_channels $index-1 1] [lindex $mux_channels $index 0]]
+}
+set areas [dict create]
+dict for {place insts} $members {
+    set area 0.0
+    foreach inst $insts {
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
+    dict set areas $place $area
+    dict set members $place [lmap inst $insts { $inst getName }]
+}
+
+# Synthesis buffered the decoded select lines before any cell had a place. Its buffers are taken out here, and
+# the lines get trees at their mux bits once the mux is placed. The boxes keep the buffers' area for the trees.
+# The select registers keep their own nets, which reach only the decoding.
+set removed [llength $select_buffers]
+if {$removed} { remove_buffers [lmap inst $select_buffers { sta::db_inst_to_sta $inst }] }
+puts "place: $removed buffers of synthesis taken off the read mux select"
+
+set ::mux_boxes {}
+dict for {place names} $members {
+    set area [dict get $areas $place]
+    set spans [expr {$place eq "merge" ? $gaps : [list [lindex $mux_channels $place]]}]
+    set height 0
+    foreach span $spans { incr height [expr {[lindex $span 1] - [lindex $span 0]}] }
+    set width [expr {round($area / $::env(READ_MUX_DENSITY) / $height)}]
+    set region [odb::dbRegion_create $block read_mux_$place]
+    foreach span $spans { odb::dbBox_create $region $left [lindex $span 0] [expr {$left + $width}] [lindex $span 1] }
+    set group [odb::dbGroup_create $region read_mux_$place]
+    set count 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        $group addInst $inst
+        incr count
+    }
+    foreach span $spans { lappend ::mux_boxes [list $group $left [lindex $span 0] [expr {$left + $width}] [lindex $span 1]] }
+    puts [format "place: read mux %s, %d cells in a box %.0f um wide" $place $count [expr {$width / double($dbu)}]]
+}
 
 # First placement, then the chains by location
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
@@ -447,6 +569,36 @@ foreach net [$block getNets] {
     lassign [build_tree $net] count levels
     puts [format "place: %s, %d loads, a tree of %d buffers in %d levels" [$net getName] $loads $count $levels]
 }
+
+# Trees of the read mux select
+# Each decoded select line reaches the 64 bits of its mux. Every select net with more loads than HIGH_FANOUT_GROUP
+# gets a tree as above, and each of its buffers joins the read mux box in which it stands.
+set trees_before [dict create]
+foreach inst [$block getInsts] {
+    if {[string match fanout_tree_* [$inst getName]]} { dict set trees_before [$inst getName] 1 }
+}
+set select_nets 0
+foreach name [concat [dict keys $select_registers] $select_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getITerms]] - 1 <= $::env(HIGH_FANOUT_GROUP)} continue
+        build_tree [$iterm getNet]
+        incr select_nets
+    }
+}
+set select_tree_buffers 0
+foreach buffer [$block getInsts] {
+    if {![string match fanout_tree_* [$buffer getName]] || [dict exists $trees_before [$buffer getName]]} continue
+    lassign [$buffer getLocation] x y
+    foreach box $::mux_boxes {
+        lassign $box group xl yl xh yh
+        if {$x >= $xl && $x < $xh && $y >= $yl && $y < $yh} { $group addInst $buffer; break }
+    }
+    incr select_tree_buffers
+}
+puts "place: trees on $select_nets nets of the read mux select, $select_tree_buffers buffers"
 
 # Electrical repair
 estimate_parasitics -placement

@@ -60,7 +60,9 @@ setting PDN_MACRO_PITCH 20.0
 # Placement
 setting PLACE_DENSITY 0.60
 setting GPL_TIMING_DRIVEN 0
-setting READ_MUX_DENSITY 0.5
+# The read mux boxes start at this share of cell area. Repair later adds buffers on the read data inside each
+# box, which took a box from 50% to 63% at placement.
+setting READ_MUX_DENSITY 0.4
 setting HIGH_FANOUT_LOADS 1000
 setting HIGH_FANOUT_GROUP 8
 # The kept levels are not repaired, so their cells must meet the 1.0 ns transition limit alone. A buf_2 leaf
@@ -70,6 +72,7 @@ setting HIGH_FANOUT_CELLS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16
 setting HIGH_FANOUT_KEPT_LEVELS 2
 setting HOST_LINK_PORTS {^(hst_data|hst_valid|hst_sos|code_credit|hst_credit|code_data|code_inv|code_valid|code_eos)(\[[0-9]+\])?$}
 setting READ_MUX_REGISTERS {u_core.u_cbuf.q_rdata* u_core.u_cbuf.c_rdata* u_core.u_cbuf.q_source_capture* u_core.u_cbuf.c_source_capture*}
+setting READ_MUX_SELECT_REGISTERS {u_core.u_cbuf.q_source_* u_core.u_cbuf.c_source_*}
 setting HOLD_SLACK_MARGIN 0.1
 setting SETUP_SLACK_MARGIN 0.0
 setting TNS_END_PERCENT 100
