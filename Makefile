@@ -64,7 +64,7 @@ place: grid
 
 # Clock trees, outside CI
 cts: place
-	@$(STAGE) cts "$(PLACED_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl $(wildcard tools/hooks/cts*.tcl)" "$(CTS_DB)" \
+	@$(STAGE) cts "$(PLACED_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan.tcl $(wildcard tools/hooks/cts*.tcl)" "$(CTS_DB)" \
 	 $(LAYOUT) flow/cts.tcl
 
 # Global route, outside CI
@@ -176,7 +176,7 @@ ci:
 CHECKS = build/checks
 CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_DEF ?= $(FINAL_DEF)
-SCAN_REPORT ?= $(BUILD)/logs/place.log
+SCAN_REPORT ?= $(BUILD)/logs/place.log $(BUILD)/logs/cts.log
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 CLOCK_SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 CLOCK_SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)

@@ -371,11 +371,11 @@ Reserved      11        As 00                                     000
 Scan chains
 -----------
 
-Every flop is a scan flop, and the layout stitches them by placement into three
-chains. Chains 0 and 1 split the ``clk`` flops into a west and an east half.
-Chain 2 runs through the ``hst_clk`` flops, then a lockup latch
-(``scan_lockup_2``, open while ``hst_clk`` is low) and then the ``ring_clk``
-flops. No chain ends on the first stage of a synchronizer.
+Every flop is a scan flop, and the layout stitches them into three chains, by
+placement and then by clock leaf. Chains 0 and 1 split the ``clk`` flops into a
+west and an east half. Chain 2 runs through the ``hst_clk`` flops, then a
+lockup latch (``scan_lockup_2``, open while ``hst_clk`` is low) and then the
+``ring_clk`` flops. No chain ends on the first stage of a synchronizer.
 
 ===== ============== =============== ===================== ======
 Chain In             Out             Clocks                Flops
@@ -387,11 +387,11 @@ Chain In             Out             Clocks                Flops
 ===== ============== =============== ===================== ======
 
 The lengths are those of release 1.1's layout, run make-signoff-4 (commit
-a1a9672), the same as release 1.0's. They follow the layout, and a new layout reports its own in
-the placement step's log. The chain order must be taken from the final
-netlist. The layout's repair may put an inverter in a link, so a bit can come
-out of ``scan_out`` inverted, and the project's scan check traces every chain
-through the netlist for that reason.
+a1a9672), the same as release 1.0's. They follow the layout, and a new layout
+reports its own in the logs of the placement and clock tree steps. The chain
+order must be taken from the final netlist. The layout's repair may put an
+inverter in a link, so a bit can come out of ``scan_out`` inverted, and the
+project's scan check traces every chain through the netlist for that reason.
 
 Scan protocol
 -------------

@@ -800,10 +800,12 @@ The mode comes from ``test_mode[1:0]`` and ``scan_en``, which the interface
 document specifies. All flops are scan flops, in three chains: chains 0 and 1
 in the clk domain, balanced, and chain 2 through the hst_clk domain and then
 the ring_clk domain, with a lockup latch at the change. Chains are stitched by
-placement after the first global placement, and no chain ends on a
-synchronizer's first stage. scan_en gets a buffer tree, and the interface
-document gives the modes in which it is ignored. In scan mode the reset
-synchronizers are bypassed so that the reset pins control each flop directly.
+placement after the first global placement. Once the clock tree is built, each
+chain is ordered again so that the flops of one clock leaf follow each other,
+and no chain ends on a synchronizer's first stage. scan_en gets a buffer tree,
+and the interface document gives the modes in which it is ignored. In scan mode
+the reset synchronizers are bypassed so that the reset pins control each flop
+directly.
 
 Memory BIST runs March C- at 120 MHz on all thirteen SRAMs in parallel, twice:
 once with a solid background (00/11) and once with alternating bits (01/10).

@@ -1,5 +1,6 @@
-# Clock trees from the clock pads, the forwarded clock, then timing repair on propagated clocks
+# Clock trees from the clock pads, the forwarded clock, the scan chains by leaf, then timing repair on propagated clocks
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 load_design place
 set block [ord::get_db_block]
 set reports $build/cts/reports
@@ -41,6 +42,9 @@ foreach {net count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
     break
 }
 if {!$moved} { puts "cts: every leaf of the code port is full, so code_clk keeps its own leaf" }
+
+# Chains again, leaf by leaf
+scan_restitch
 
 # Constraints with the trees built
 # The flow's constraints are read again now that the clocks propagate, as sign-off reads them.

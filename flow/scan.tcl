@@ -1,4 +1,5 @@
-# Scan insertion by odb: flop swap after the floorplan, chains stitched by location after global placement
+# Scan insertion by odb: flop swap after the floorplan, chains stitched by location after global placement and
+# ordered by clock leaf after the tree
 
 # The core's gated scan enable, as the clock gates' test enables see it
 proc scan_enable_net {} {
@@ -170,4 +171,196 @@ proc scan_stitch {} {
         puts "scan: chain $index has $length flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
         incr index
     }
+}
+
+# Chains by clock leaf, after the clock tree
+# A shift hop between two leaves of a tree sees their skew, and at the fast corner many of those hops needed hold
+# buffers. Each section of a chain is taken again leaf by leaf: the leaf nets in the column order of their drivers,
+# and inside a leaf the nearest flop next. The flops at either end of a section keep their place, so the scan_in
+# pads, the scan_out muxes and the lockup latch see the same neighbours as before.
+
+# Cell that drives a scan input, back through buffers and delay cells, and the buffers passed on the way
+proc scan_source {iterm} {
+    set buffers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf_|dlygate|inv_)} [[$inst getMaster] getName]]} { return [list $inst $buffers] }
+        lappend buffers $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    error "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+}
+
+proc scan_input {inst} {
+    $inst findITerm [expr {[[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_CELL) ? "D" : "SCD"}]
+}
+
+# Chains as stitched, each from its scan_in pad
+proc scan_chains {} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" && [[$inst getMaster] getName] ne $::env(SCAN_LOCKUP_CELL)} continue
+        dict set next [lindex [scan_source [scan_input $inst]] 0] $inst
+    }
+    set chains {}
+    for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+        set current [[scan_pad_net "scan_in\[$index\]" p2c] getInst]
+        set chain {}
+        while {[dict exists $next $current]} {
+            set current [dict get $next $current]
+            lappend chain $current
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# Flops of a section in leaf order, from first to last. A synchronizer's two stages move as one unit.
+proc scan_leaf_order {flops first last} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {$::env(SCAN_COLUMN_WIDTH) * $dbu}]
+
+    set by_name {}
+    foreach inst $flops { dict set by_name [$inst getName] $inst }
+    set units {}
+    foreach inst $flops {
+        set name [$inst getName]
+        set first_stage [string map {sync_stage2 sync_stage1} $name]
+        if {$first_stage ne $name && [dict exists $by_name $first_stage]} continue
+        set second_stage [string map {sync_stage1 sync_stage2} $name]
+        if {$second_stage ne $name && [dict exists $by_name $second_stage]} {
+            lappend units [list $inst [dict get $by_name $second_stage]]
+        } else {
+            lappend units [list $inst]
+        }
+    }
+
+    set leaves [dict create]
+    foreach unit $units {
+        if {$first in $unit} { set first_unit $unit }
+        if {$last in $unit} { set last_unit $unit }
+        dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set first_leaf [[[lindex $first_unit 0] findITerm CLK] getNet]
+    set last_leaf [[[lindex $last_unit 0] findITerm CLK] getNet]
+
+    # Leaves between the two ends, in columns taken upward and downward in turn
+    set keyed {}
+    dict for {net members} $leaves {
+        if {$net eq $first_leaf || $net eq $last_leaf} continue
+        lassign [scan_center [[$net getFirstOutput] getInst]] x y
+        set column [expr {$x / $width}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] [$net getName] $net]
+    }
+    set order [list $first_leaf]
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lappend order [lindex $item 3] }
+    if {$last_leaf ne $first_leaf} { lappend order $last_leaf }
+
+    # Nearest unit next inside each leaf
+    set result {}
+    lassign [scan_center $first] x y
+    foreach net $order {
+        set members [dict get $leaves $net]
+        if {$net eq $first_leaf} {
+            lappend result {*}$first_unit
+            lassign [scan_center [lindex $first_unit end]] x y
+            set members [lsearch -all -inline -not -exact $members $first_unit]
+        }
+        set closing [expr {$net eq $last_leaf && $last_unit ne $first_unit}]
+        if {$closing} { set members [lsearch -all -inline -not -exact $members $last_unit] }
+        while {[llength $members]} {
+            set best 0
+            set best_distance inf
+            set position 0
+            foreach unit $members {
+                lassign [scan_center [lindex $unit 0]] ux uy
+                set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+                if {$distance < $best_distance} { set best $position; set best_distance $distance }
+                incr position
+            }
+            set unit [lindex $members $best]
+            lappend result {*}$unit
+            lassign [scan_center [lindex $unit end]] x y
+            set members [lreplace $members $best $best]
+        }
+        if {$closing} { lappend result {*}$last_unit }
+    }
+    if {[llength $result] != [llength $flops]} { error "scan: leaf order took [llength $result] of [llength $flops] flops" }
+    return $result
+}
+
+proc scan_restitch {} {
+    set index 0
+    set hops 0
+    set across 0
+    set removed 0
+    set passed {}
+    set chains [scan_chains]
+    set stitched [llength [concat {*}$chains]]
+    set expected [llength [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[$inst findITerm SCD] ne "NULL" || [[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_CELL) ? $inst : [continue]}
+    }]]
+    if {$stitched != $expected} { error "scan: $stitched of $expected scan cells traced from the scan_in pads" }
+    foreach chain $chains {
+        # Sections between the ends and the lockup latch
+        set lockup [lsearch -exact [lmap inst $chain { [$inst getMaster] getName }] $::env(SCAN_LOCKUP_CELL)]
+        if {$lockup < 0} {
+            set sections [list $chain]
+        } else {
+            set sections [list [lrange $chain 0 $lockup-1] [lrange $chain $lockup+1 end]]
+        }
+        set ordered {}
+        foreach section $sections {
+            if {[llength $ordered]} { lappend ordered [lindex $chain $lockup] }
+            lappend ordered {*}[scan_leaf_order $section [lindex $section 0] [lindex $section end]]
+        }
+
+        # Every hop whose source changes is taken off its old path, then joined to the new one
+        set previous [lindex [scan_source [scan_input [lindex $ordered 0]]] 0]
+        foreach inst $ordered {
+            set input [scan_input $inst]
+            lassign [scan_source $input] source buffers
+            if {$source ne $previous} {
+                $input disconnect
+                $input connect [[$previous findITerm Q] getNet]
+                lappend passed {*}$buffers
+            }
+            if {[$inst findITerm SCD] ne "NULL" && [$previous findITerm CLK] ne "NULL"} {
+                incr hops
+                if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr across }
+            }
+            set previous $inst
+        }
+        set length [llength [lmap inst $ordered { expr {[$inst findITerm SCD] eq "NULL" ? [continue] : $inst} }]]
+        puts "scan: chain $index has $length flops, from [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
+        incr index
+    }
+
+    # Buffers and hold cells that served only the old order, with their nets
+    set passed [lsort -unique $passed]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach inst $passed {
+            set net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+            }
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                lappend kept $inst
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set changed 1
+        }
+        set passed $kept
+    }
+    puts "scan: chains ordered by clock leaf, $across of $hops shift hops cross leaves, $removed cells of the old order removed"
 }
