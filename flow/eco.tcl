@@ -86,7 +86,12 @@ proc snapshot {} {
 # meets a cell that is new, moved or changed, with antenna repair; returns the count of those nets
 proc reroute_changes {} {
     set block [ord::get_db_block]
+    set spacers [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+
+    # Decap and fill cells are left out of the clearing, which would otherwise remove them
+    # while the list still holds them.
     set changed [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $spacers} continue
         expr {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [cell_state $inst] ? [continue] : $inst}
     }]
     incr ::decaps_cleared [clear_decaps $changed]
