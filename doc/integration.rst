@@ -19,6 +19,31 @@ constraints that the chip is built to.
 Board
 =====
 
+Die and bond pads
+-----------------
+
+Release 1.2 is the same chip on a smaller die. The pin order, the sides and the
+supply pad places in that order are those of releases 1.0 and 1.1, so the
+board and the SoC see no change, but every bond pad moves, and the package's
+bond diagram must take the coordinates of the pinout document for the release
+that it carries.
+
+================================ ====================== ======================
+Item                             Releases 1.0 and 1.1   Release 1.2
+================================ ====================== ======================
+Die                              3033 x 3033 um         3005 x 3005 um
+Core                             2317.44 x 2320.92 um   2289.12 x 2286.90 um
+Pad row between the corners      2393 um                2365 um
+West pad pitch (24 pads)         99.7 um                98.5 um
+North pad pitch, west half (11)  108.8 um               107.5 um
+North pad pitch, east half (4)   299.1 um               295.6 um
+East pad pitch (17, packed)      82 um                  82 um
+South pad pitch (22)             108.8 um               107.5 um
+================================ ====================== ======================
+
+Each bond pad is 70 um square and sits just outside its pad cell, and the seal
+ring and the bond pad row keep their distance from the die edge.
+
 Supplies
 --------
 
