@@ -255,7 +255,16 @@ set macro_pin_buffers 0
 set pin_buffers 0
 
 # Each round reads the wires of the round before, since repaired nets are judged on estimates until routed.
-# Rounds after the second run only while setup or hold still misses, since each reroutes the nets it touched.
+# Rounds after the second run only while setup or hold still misses, or while the round before changed cells
+# for slew or load, since a rerouted net can go round a macro and come out slower than its estimate.
+proc changed_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::placed [$inst getName]] || [dict get $::placed [$inst getName]] ne [cell_state $inst]} { incr count }
+    }
+    return $count
+}
+set electrical_changes 1
 proc worst_slack_of {delay corner} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
     expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
@@ -263,12 +272,15 @@ proc worst_slack_of {delay corner} {
 set electrical 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_wires $build/eco/rerouted.spef
-    if {$round > 2 && [worst_slack_of max slow] >= $::env(ECO_SPEF_SETUP_MARGIN) && [worst_slack_of min fast] >= 0} break
+    if {$round > 2 && !$electrical_changes && [worst_slack_of max slow] >= $::env(ECO_SPEF_SETUP_MARGIN) &&
+        [worst_slack_of min fast] >= 0} break
     puts "eco: electrical and timing round $round"
     snapshot
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
     incr pin_buffers [buffer_slow_macro_pins]
+    set electrical_changes [changed_cells]
+    puts "eco: $electrical_changes cells new or changed for slew and load"
     repair_timing -setup -setup_margin $::env(ECO_SPEF_SETUP_MARGIN)
     incr skewed [skew_late_registers]
     hold_host_outputs kept
