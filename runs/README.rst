@@ -31,6 +31,11 @@ release-1.1b        2efa007 release    +0.051    0         +0.090    0        0 
 rc-trace            a57f23c bench [5]  \-        \-        \-        \-       \-    gated rate-control copy: 3 of 16 random starts fail
 mutant-proof-1      32eeff1 proof      \-        \-        \-        \-       \-    mutant 105 equal to the RTL after reset
 gating-quant-1      4fd7e92 proof [6]  \-        \-        \-        \-       \-    quantizer, 1.1 against 1.0 after reset: no answer
+outline-0           966fd13 global rt. -0.109    -0.217    -0.047    0        \-    die 3005 um square, core at 53.0% at the start
+layout-1.2a         ed5f06c routed [7] +0.051    0         +0.094    0        \-    1.0 ns transition limit, 2,180 hold cells
+read-mux-select     e314087 routed [7] +0.085    0         +0.083    0        \-    on outline-0, 66,990 cells, 59%
+scan-by-leaf        f5a3579 routed [7] +0.010    0         +0.077    0        \-    on outline-0, sign-off's slack; 997 hold cells
+layout-1.2b         08da7ce routed [7] +0.106    0         +0.095    0        \-    both fixes merged, 996 hold cells; 2 slews over
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -49,6 +54,11 @@ the RTL, inside a wrapper that adds the unused ``scan_en`` port, and release
 to its RTL; its comparison with release 1.0 used up its 20-minute budget and
 found no relation between the registers.
 
+[7] Sign-off's slack, electrical, clocks and sdc checks alone on the routed
+layout. The setup figure is sign-off's where it ran, else the flow's own.
+Runs read-mux-select and scan-by-leaf started from commit 966fd13, each with
+one fix alone, on four threads; their commits are those of their own branch.
+
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
 sign-off deck's density markers; the router's checker found none.
@@ -65,6 +75,10 @@ Records
 - IR drop and electromigration at the stated load (make-signoff-3)
 - Power at the peak workload (power-1.0, power-1.1a, power-1.1b, rc-trace)
 - Release 1.1: make-signoff-4 to make-signoff-6 and the release bars
+- Release 1.2: the new outline and the layout findings of release 1.1
+  (outline-0, layout-1.2a, layout-1.2b)
+- Read mux select on the 1.2 outline (read-mux-select)
+- Scan chains by clock leaf (scan-by-leaf)
 
 RTL freeze
 ----------

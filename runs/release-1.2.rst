@@ -1,0 +1,89 @@
+Release 1.2: the new outline and the layout findings of release 1.1
+====================================================================
+
+Release 1.2 puts release 1.1's netlist on a core sized again at 53% starting
+utilization (the specification, section Floorplan), 2289.12 x 2286.90 um in a
+3005 um die, and fixes the four layout findings R28 to R31 of the design
+review and the three faults R32 to R34 that its review of the outline found.
+The RTL is that of release 1.1. Every run below is at eight threads unless it
+says otherwise.
+
+Outline (run outline-0)
+-----------------------
+
+Commit 966fd13 changed only the core and die. Placement, the clock trees and
+global routing went through on it with no overflow, and the floorplan check
+read 53.0% at the start. Global routing read clk setup at -0.109 ns and hold at
+-0.047 ns, against +0.201 and +0.007 on release 1.1's outline. The worst path
+was the read mux's select, from ``q_source_capture`` through ten buffers to a
+``nand3_1`` that took 2.10 ns into ``q_rdata``. The placement summary also
+showed three cells 151.7 um from a spare group (R33).
+
+Transition limit (run layout-1.2a, R28)
+---------------------------------------
+
+Release 1.1's worst setup path ran from the coder's ``c_ram[0]`` to ``A_MEN``
+of bank 0 RAM 5 at edges of 0.95, 1.03, 1.10, 1.52 and 1.23 ns, because only
+the library's 2.5 ns limit judged them. On its layout sign-off's extraction
+read 8,111 pins over 1.0 ns on clk data at the slow corner, the largest
+2.20 ns. Commit ed5f06c sets 1.0 ns in the layout's constraints and in the
+func and capture modes on clk data (the specification, section Transitions).
+The constraints of those modes name clk alone, because a limit on the design
+or on the other clocks also falls on the bond pads of the output pads, whose
+edges into the board's 10 pF are 3.75 ns, and sign-off's board-load exception
+takes pad and macro pins only::
+
+    error run: [[timing.macro_pin]] IO_BOND_u_pad_n11_hst_credit/pad matches no macro or pad pin (INSTANCE/PIN)
+
+Placement repair found 2,822 slew misses against 1,302 on release 1.1 and
+added 7,897 buffers against 6,027. Global routing then read +0.029 ns, and the
+routed layout +0.050 ns at the flow's final timing. Sign-off's slack check
+passed, and its electrical check found 27 pins over the limit, all behind one
+leaf of the planned reset tree, a ``buf_2`` that reached 1.32 ns over a sparse
+group of reset pins. The planned trees' kept levels are not repaired, so
+commit fe069fe builds them from ``buf_4`` leaves up.
+
+The coder's path of R28 now has 2.80 ns of slack with no edge above 0.74 ns
+(layout-1.2b, sign-off's extraction). Its launch still comes through the
+coder's read clock gate, 0.33 ns after the macro's clock, which the path now
+affords, so the gate's place was not planned again.
+
+Merged layout (run layout-1.2b)
+-------------------------------
+
+Commit 08da7ce carries the read mux select fix (run record "Read mux select on
+the 1.2 outline"), the chains ordered by clock leaf after the tree (run record
+"Scan chains by clock leaf") and the ECO's fix for its spacer list, on top of
+the above. Global routing read -0.043 ns of setup on a quantizer path and
++0.072 ns of hold, with no overflow, and the routed layout +0.104 ns and
++0.095 ns in the flow's final timing, with 996 hold cells.
+
+================================ =========== =========== ===========
+Figure                           Release 1.1 layout-1.2a layout-1.2b
+================================ =========== =========== ===========
+Setup, flow's final timing       +0.051 ns   +0.050 ns   +0.104 ns
+Hold, flow's final timing        +0.090 ns   +0.094 ns   +0.095 ns
+Timing repair cells              6,554       7,774       8,956
+Design repair cells              4,596       5,236       5,194
+Hold cells                       1,660       2,180       996
+Clock tree cells                 2,557       2,472       2,471
+Planned tree cells               2,417       2,421       2,601
+Synthesized cells kept           46,442      47,406      46,244
+================================ =========== =========== ===========
+
+Sign-off's slack check passed on layout-1.2b (+0.106 ns in func at the slow
+corner, on the read mux), and its electrical check found two pins over the
+limit::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst load_slew6185/A 1.5 ns (at most 1), load_slew6184/X 1.402 ns (at most 1)
+
+The net is a BIST address of bank 1, which the last ECO round routed again
+round bank 1's column, 480 um of detour. The ECO had stopped once timing was
+met, so the net's new wire was never judged. From commit 1cc94a4 the rounds
+go on while the round before changed cells for slew or load, up to six.
+
+Not checked
+-----------
+
+The runs above ran sign-off's slack, electrical, clocks and sdc checks alone.
+DRC, LVS, the drop analysis and the project's own checks run in make signoff.
