@@ -76,9 +76,10 @@ South  Clocks, resets, ring,   VSS 6, VDD 7,         IOVSS 11, IOVDD 13
 
 Each VDD pad has a VSS pad beside it, which gives six pairs for the core
 decoupling capacitors, two on the north side, two on the south and one each on
-east and west. The die holds no decoupling cells of its own. Its row gaps carry
-plain fill cells, because the kit's decap cells break a Metal1 spacing rule, so
-the core supply relies on the package and the board for its charge reservoir.
+east and west. The row gaps of the core carry the kit's decap cells, placed
+before detailed routing, about 4.0 nF in release 1.2 (4.5 nF in release 1.1),
+and plain fill where no decap cell fits. The core supply still relies on the
+package and the board for most of its charge reservoir.
 The west pair feeds the host link's capture band and half of the west core
 ring on its own, and the specification's first model of the grid gives it the
 largest current of the six.
@@ -508,11 +509,11 @@ link closed.
 Spare cells
 ===========
 
-Release 1.1 carries 126 groups of spare cells for a later metal-only change.
-They are spread over the core on a grid of about 200 um, with groups added
-where a row was out of reach, so that every logic cell lies within 150 um of
-a group (140.6 um at worst on the placed layout). No group sits on an SRAM or
-in the pad ring.
+Release 1.2 carries 126 groups of spare cells for a later metal-only change.
+They are spread evenly over the core on a grid of 12 by 12 points about 191 um
+apart, with groups added where a row was out of reach, so that every logic
+cell lies within 150 um of a group (135.5 um at worst on the placed layout).
+No group sits on an SRAM or in the pad ring.
 
 Each group holds one of each of these cells:
 
