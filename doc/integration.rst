@@ -511,8 +511,10 @@ Spare cells
 
 Release 1.2 carries 126 groups of spare cells for a later metal-only change.
 They are spread evenly over the core on a grid of 12 by 12 points about 191 um
-apart, with groups added where a row was out of reach, so that every logic
-cell lies within 150 um of a group (135.5 um at worst on the placed layout).
+apart (the points on the SRAMs and blockages left out), and a group is added
+wherever a row is still out of reach, which no row was in release 1.2. Every
+logic cell lies within 150 um of a group (135.5 um at worst on the placed
+layout).
 No group sits on an SRAM or in the pad ring.
 
 Each group holds one of each of these cells:
