@@ -291,7 +291,8 @@ R34 from a review of release 1.2's outline before its layout.
      - A 1.0 ns limit from the period and the library's tables (the
        specification, section Transitions), repaired in the layout and judged
        by sign-off on clk data in func and capture.
-     - sign-off electrical and slack; run record "Release 1.2 layout"
+     - sign-off electrical and slack; run record "Release 1.2: the new
+       outline and the layout findings of release 1.1"
    * - R29
      - ``ring_so`` is a 4 mA pad into the 10 pF board load, 15 times its
        0.66 pF limit, with a 14.2 ns edge at the slow corner, while the
@@ -318,7 +319,7 @@ R34 from a review of release 1.2's outline before its layout.
      - low
      - The select's drivers are placed from the array.
      - repeaters on the select and repair cells by origin; run record "Read
-       mux select"
+       mux select on the 1.2 outline"
    * - R32
      - The drop analysis still fed each rail at release 1.1's six points. On
        the 3,005 um die three of them lay inside the pad cells (VDD east at

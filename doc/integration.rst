@@ -87,25 +87,25 @@ largest current of the six.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from release 1.1's layout, run make-signoff-4 (commit
-a1a9672), whose workload window is the halftone at the finest quantizer set
-with both passes running. The chip draws 69.7 mW there at the slow corner,
+The figures below come from release 1.2's layout, run make-signoff-7 (commit
+1cc94a4), whose workload window is the halftone at the finest quantizer set
+with both passes running. The chip draws 69.8 mW there at the slow corner,
 27.6 mW of it in the pads, and about 39 mA on each core rail. The static drop
-is 2.03 mV on VDD and 1.52 mV on VSS (0.19% of 1.08 V), and 0.23% at 1.25
+is 1.85 mV on VDD and 1.53 mV on VSS (0.17% of 1.08 V), and 0.21% at 1.25
 times that power, against the specification's 2%.
 
 ====== ========================= ========================
 Side   VDD pad currents, mA      VSS pad currents, mA
 ====== ========================= ========================
-West   8.3 (W11)                 8.9 (W10)
-North  6.6 (N5), 6.6 (N13)       6.5 (N4), 6.0 (N14)
-East   6.4 (E8)                  8.2 (E7)
-South  5.6 (S7), 5.5 (S17)       4.8 (S6), 4.5 (S18)
+West   8.1 (W11)                 9.3 (W10)
+North  6.4 (N5), 6.2 (N13)       6.5 (N4), 6.0 (N14)
+East   7.5 (E8)                  7.5 (E7)
+South  5.5 (S7), 5.3 (S17)       4.9 (S6), 4.8 (S18)
 ====== ========================= ========================
 
 The pad currents at the workload's power come from the project's EM check on
 the same run, which reads them from the drop analysis. No supply wire or via
-exceeds 43.3% of its DC current limit at 1.25 times the workload's power,
+exceeds 32.2% of its DC current limit at 1.25 times the workload's power,
 against the specification's 70%. The drop maps of both rails are in
 ``doc/images/drop_VDD.png`` and ``drop_VSS.png``. The run record "IR drop
 and electromigration at the stated load" gives release 1.0's current density

@@ -2,6 +2,109 @@
 Pherkad-JXR release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 of Pherkad-JXR is release 1.1's function on a smaller die. Its
+core is sized again at the specification's 53% starting utilization from
+release 1.1's netlist, 2289.12 x 2286.90 um in a 3005 um die (9,030,025 um2,
+against the new goal of 9,040,000), with the same pinout order, pad sides,
+supply pad places, modes and limits. The layout is new, and it fixes the four
+findings of the design review on release 1.1's layout (R28 to R31) and the
+three faults that the review of the new outline found (R32 to R34). The RTL,
+testbench and vectors are those of release 1.1. Releases 1.0 (commit 6ab1e3d)
+and 1.1 (commit 2efa007) stay buildable from their commits.
+
+``make signoff THREADS=8`` in a fresh clone of commit 1cc94a4 gave SIGNOFF
+PASS on 2026-12-25 (run make-signoff-7, 28 passed), and the project's own
+checks and the read-back of every hand-off view passed on the same layout,
+with nothing in ``signoff/pending``. Its release bars (``signoff run
+--release`` on that layout) have not run yet, so release 1.2 is not yet
+complete.
+
+Open in release 1.2
+-------------------
+
+- The release bars have not run on the layout of make-signoff-7.
+- The kit's extra DRC rules have not run on release 1.2's GDS.
+- Dynamic drop is not analysed; sign-off judges static drop only.
+- As in release 1.1, the gating proof of the quantizer is bounded at 15 cycles
+  from reset, control mutants 93 and 94 survive, and the spare flops are not
+  on the scan chains.
+
+What changed
+------------
+
+- The outline (the specification, section Floorplan). The pads keep their
+  order and groups, and each side's row is 28 um shorter, so the bond pads
+  move (the pinout, and the integration notes' table of die, core and pitches).
+- A data transition limit of 1.0 ns, an eighth of the period inside the
+  library's 1.26 ns table point (the specification, section Transitions). The
+  layout repairs every pin to it, and sign-off judges it on clk data in the
+  func and capture modes (R28).
+- ``ring_so`` keeps its 4 mA pad, with a board-load exception of its own, and
+  the integration notes give every output pad's edge into the 10 pF (R29).
+- The scan chains are ordered again after the clock tree, leaf by leaf, with
+  the lockup latch, the domain order and the synchronizer rule kept (R30).
+- The read mux is placed by channel, and its decoded select lines get planned
+  fan-out trees at the mux bits in place of synthesis buffers (R31).
+- The drop analysis is fed at the grid's own pad joints, which the floorplan
+  check holds (R32). The spare grid is spread evenly over the core, and the
+  floorplan check fails on any logic cell beyond 150 um of a group (R33).
+- The planned trees of the scan enable and the reset start from ``buf_4``
+  leaves, and the routed ECO goes on while its round before changed cells for
+  slew or load, up to six rounds.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Power is sign-off's at the slow corner in the halftone window. Clock insertion
+and skew are the project's clock-tree check at the slow corner without
+derates. Cells are counted in the final netlist by origin
+(``flow/cell_origins.py``). The select repeaters are the repair buffers and
+inverters on the read mux's select nets, and the largest data edge is that of
+any pin but the board's at the slow corner on sign-off's extraction.
+
+=================================== ==================== ====================
+Figure                              1.1 (make-signoff-6) 1.2 (make-signoff-7)
+=================================== ==================== ====================
+Die                                 3033 x 3033 um       3005 x 3005 um
+Core                                2317.44 x 2320.92 um 2289.12 x 2286.90 um
+Starting utilization                51.6%                53.0%
+Cells synthesized                   50,621               50,621
+Cells from synthesis, in layout     46,442               46,244
+Timing repair                       6,554                8,956
+Design repair                       4,596                5,195
+Planned trees (scan enable, reset,  2,417                2,601
+read mux select)
+Clock tree buffers                  2,557                2,471
+Hold cells                          1,660                997
+Select repeaters, most in series    255, 12              52, 5 (and 184 in
+                                                         planned trees)
+Largest data edge, slow             2.19 ns              0.95 ns
+Setup, slow corner, every mode      +0.051 ns            +0.106 ns
+Hold, fast corner, every mode       +0.090 ns            +0.095 ns
+clk insertion, slow                 1.953 to 2.373 ns    2.008 to 2.346 ns
+clk skew, slow                      0.420 ns             0.338 ns
+Power, whole chip                   69.68 mW             69.77 mW
+Power, sequential                   22.14 mW             22.18 mW
+Power, clock network                8.85 mW              8.31 mW
+Power, combinational                9.30 mW              9.87 mW
+Power, pads                         27.64 mW             27.64 mW
+Power, SRAMs                        1.76 mW              1.76 mW
+Static drop, VDD                    2.03 mV (0.19%)      1.85 mV (0.17%)
+EM, worst at 1.25 times the power   43.3%                32.2%
+Wire                                7.16 m, 634,537 vias 7.53 m, 673,468 vias
+Decap                               131,300 cells        117,706 cells
+Spare groups, farthest cell         126, 140.6 um        126, 135.5 um
+=================================== ==================== ====================
+
+The timing repair rose by 2,400 cells. Most of that is the 1.0 ns transition
+limit, which the repair now meets on every pin, and the smaller core, whose
+bands beside the array are 14 um narrower on each side. Hold cells fell by 663,
+most of them on scan shift hops, since the chains now follow the tree's leaves
+(95 now end on a scan data input, against 745 in release 1.1).
+
 Release 1.1
 ===========
 

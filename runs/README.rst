@@ -36,6 +36,8 @@ layout-1.2a         ed5f06c routed [7] +0.051    0         +0.094    0        \-
 read-mux-select     e314087 routed [7] +0.085    0         +0.083    0        \-    on outline-0, 66,990 cells, 59%
 scan-by-leaf        f5a3579 routed [7] +0.010    0         +0.077    0        \-    on outline-0, sign-off's slack; 997 hold cells
 layout-1.2b         08da7ce routed [7] +0.106    0         +0.095    0        \-    both fixes merged, 996 hold cells; 2 slews over
+layout-1.2c         1cc94a4 routed [7] +0.106    0         +0.095    0        \-    ECO rounds on while slews change; 0 pins over
+make-signoff-7      1cc94a4 sign-off   +0.106    0         +0.095    0        0     die 3005 um square, 60.1%, 68,808 cells
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -76,7 +78,7 @@ Records
 - Power at the peak workload (power-1.0, power-1.1a, power-1.1b, rc-trace)
 - Release 1.1: make-signoff-4 to make-signoff-6 and the release bars
 - Release 1.2: the new outline and the layout findings of release 1.1
-  (outline-0, layout-1.2a, layout-1.2b)
+  (outline-0, layout-1.2a to 1.2c, make-signoff-7)
 - Read mux select on the 1.2 outline (read-mux-select)
 - Scan chains by clock leaf (scan-by-leaf)
 

@@ -82,8 +82,63 @@ round bank 1's column, 480 um of detour. The ECO had stopped once timing was
 met, so the net's new wire was never judged. From commit 1cc94a4 the rounds
 go on while the round before changed cells for slew or load, up to six.
 
+The same layout built again after that change (run layout-1.2c) took four
+ECO rounds, whose repairs changed 26, 5, 2 and then no cells for slew or load,
+and sign-off's slack and electrical checks passed on it (+0.106 ns, 0 pins
+over). Its largest edge on any pin but the board's is 0.95 ns at the slow
+corner, against 2.19 ns on release 1.1's layout (6,281 input pins over 1.0 ns
+there, none now). The read mux select carries 52 repair buffers and inverters,
+at most 5 in series, beside the 184 of its planned trees (255 and 12 on
+release 1.1's layout).
+
+Sign-off (run make-signoff-7)
+-----------------------------
+
+Run make-signoff-7 is ``make signoff THREADS=8`` in a fresh clone of commit
+1cc94a4 with an empty build folder. It took 156 minutes, of which Magic's LVS
+extraction took about an hour. Its final DEF is byte for byte that of layout-1.2c.
+Lines of the run's summary, with the times left out::
+
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        78 of 78 items passed
+    PASS  power        5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS pherkad_jxr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+================================ =============================================
+Figure                           make-signoff-7
+================================ =============================================
+Setup, slow corner, every mode   +0.106 ns (func, capture and bist; shift
+                                 +1.96)
+Hold, fast corner, every mode    +0.095 ns
+Clock skew on clk (with derates) 0.685 ns; host-link port skew 0.106 ns;
+                                 worst clock-pin slew 104 ps at typical
+Cells                            50,621 synthesized, 68,808 placed, 60.1%
+Die, core                        9,030,025 um2; core 2289.12 x 2286.90 um
+Wire                             7.53 m, 673,468 vias, 0 router violations
+Power, workload window           69.77 mW against the goal of 85.0 mW (pads
+                                 27.64, sequential 22.18, clock 8.31,
+                                 combinational 9.87, SRAMs 1.76)
+Static drop                      VDD 0.17% (1.85 mV), VSS 0.14% (1.53 mV)
+DRC, LVS                         0 markers counted, LVS clean
+Bench                            79.99 Mpixel/s, 384 cycles a macroblock
+Coverage, mutants                lines 99.0%, branches 97.8%; 93.3% and 85.0%
+================================ =============================================
+
+The project's own checks passed on the same layout: the floorplan check
+(53.0% at the start, spare reach 135.5 um, the drop analysis fed at the grid's
+pad joints), the scan shift through every chain, BIST clean and with a planted
+fault in each SRAM, the four-state run, the clock trees (host-link port
+registers within 0.110 ns of their mean at the slow corner), EM (32.2% of the
+DC limit at worst, on VDD's TopMetal1, at 1.25 times the power), the power
+window and the correlation of the flow's slack with sign-off's (largest gap
+0.003 ns). The read-back of the hand-off views passed all 83 checks.
+
 Not checked
 -----------
 
-The runs above ran sign-off's slack, electrical, clocks and sdc checks alone.
-DRC, LVS, the drop analysis and the project's own checks run in make signoff.
+The release bars (``signoff run --release``) have not run on this layout, and
+the kit's extra DRC rules have not run on its GDS. The lock check reads N/A in
+a clone outside the project's own folder, as in earlier releases.

@@ -14,16 +14,16 @@ pherkad_jxr,bench_strip_start_gap_cycles,115
 pherkad_jxr,bench_text_bits_per_pixel,1.834
 pherkad_jxr,bench_text_mpixel_per_s,80.01
 pherkad_jxr,bench_text_nonzero_fraction,0.1013
-pherkad_jxr,cell_area_um2,1.2563e+06
-pherkad_jxr,core_area_um2,5.37859e+06
-pherkad_jxr,die_area_um2,9.19909e+06
+pherkad_jxr,cell_area_um2,1.29367e+06
+pherkad_jxr,core_area_um2,5.23499e+06
+pherkad_jxr,die_area_um2,9.03002e+06
 pherkad_jxr,excepted_endpoints,43554
 pherkad_jxr,exceptions,30
-pherkad_jxr,hold_slack_ns,0.09035
+pherkad_jxr,hold_slack_ns,0.095072
 pherkad_jxr,max_delays_ns,58.333
 pherkad_jxr,period_ns,8.333
-pherkad_jxr,power_mw,69.6806
-pherkad_jxr,setup_slack_ns,0.051458
+pherkad_jxr,power_mw,69.7663
+pherkad_jxr,setup_slack_ns,0.106106
 pherkad_jxr,synth_cells,50621
-pherkad_jxr,timed_endpoints,110646
-pherkad_jxr,wire_length_um,7.15577e+06
+pherkad_jxr,timed_endpoints,110846
+pherkad_jxr,wire_length_um,7.5314e+06
