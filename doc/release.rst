@@ -99,9 +99,11 @@ Decap                               131,300 cells        117,706 cells
 Spare groups, farthest cell         126, 140.6 um        126, 135.5 um
 =================================== ==================== ====================
 
-The timing repair rose by 2,400 cells. Most of that is the 1.0 ns transition
-limit, which the repair now meets on every pin, and the smaller core, whose
-bands beside the array are 14 um narrower on each side. Hold cells fell by 663,
+The timing repair rose by 2,400 cells. Run repair-trace found 1,600 of them on
+the read mux data and at SRAM inputs, the long channel nets that release 1.1
+had left at edges of 1.0 to 2.5 ns, so most of the rise is the 1.0 ns
+transition limit, which the repair now meets on every pin. About 820 more lie
+in register logic, where the trace found no cause. Hold cells fell by 663,
 most of them on scan shift hops, since the chains now follow the tree's leaves
 (95 now end on a scan data input, against 745 in release 1.1).
 

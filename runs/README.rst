@@ -38,6 +38,7 @@ scan-by-leaf        f5a3579 routed [7] +0.010    0         +0.077    0        \-
 layout-1.2b         08da7ce routed [7] +0.106    0         +0.095    0        \-    both fixes merged, 996 hold cells; 2 slews over
 layout-1.2c         1cc94a4 routed [7] +0.106    0         +0.095    0        \-    ECO rounds on while slews change; 0 pins over
 make-signoff-7      1cc94a4 sign-off   +0.106    0         +0.095    0        0     die 3005 um square, 60.1%, 68,808 cells
+repair-trace        1cc94a4 trace [8]  \-        \-        \-        \-       \-    timing repair cells 6,554 to 8,956 traced by stage and class
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -58,6 +59,10 @@ found no relation between the registers.
 
 [7] Sign-off's slack, electrical, clocks and sdc checks alone on the routed
 layout. The setup figure is sign-off's where it ran, else the flow's own.
+
+[8] Repair cells of release 1.1's layout (make-signoff-5) and of layout-1.2c
+counted in each stage's database and classed by what they drive, with the
+layout tool and scripts written for the run.
 Runs read-mux-select and scan-by-leaf started from commit 966fd13, each with
 one fix alone, on four threads; their commits are those of their own branch.
 

@@ -136,6 +136,56 @@ DC limit at worst, on VDD's TopMetal1, at 1.25 times the power), the power
 window and the correlation of the flow's slack with sign-off's (largest gap
 0.003 ns). The read-back of the hand-off views passed all 83 checks.
 
+Timing repair cells, traced (run repair-trace)
+----------------------------------------------
+
+Timing repair cells rose from 6,554 to 8,956 between the two releases, and
+design repair cells from 4,596 to 5,195. Run repair-trace counted them in each
+stage's database and netlist of release 1.1's layout (make-signoff-5, whose
+final DEF make-signoff-6 repeats byte for byte) and of layout-1.2c, and gave
+each one of the final layout a class by what its buffered net reaches. Of the
+2,402 more timing repair cells, 1,872 were there after placement and 528 came
+with the repair after the clock trees; the ECO added two. The placement logs
+show why::
+
+                                          release 1.1     release 1.2
+    slew misses before repair_design      1,302           3,113
+    buffers inserted by repair_design     6,027           7,925
+    setup misses before repair_timing     2,175, -5.96 ns 1,697, -3.01 ns
+    buffers inserted by repair_timing     4,983           6,441
+
+So release 1.2 started with better timing and needed more buffers to meet it,
+and repair_timing rebuilt the nets that repair_design had buffered for slew,
+under its own names. Release 1.1's final layout, read again at the slow corner
+with the 1.0 ns limit added, had 2,079 nets over it (pad nets aside), 959 of
+them on the read mux data and 846 at SRAM inputs, mostly long channel nets.
+
+============================================ =========== =========== ======
+Timing repair cells by class                 Release 1.1 Release 1.2 Change
+============================================ =========== =========== ======
+Read mux data, RAM output registers onward   309         1,266       +957
+SRAM inputs, direct or through bank logic    568         1,210       +642
+Register logic (ascan, pct, rc, quant,       4,111       4,930       +819
+pass1, vlc)
+Read mux select                              125         28          -97
+Everything else                              1,441       1,522       +81
+Total                                        6,554       8,956       +2,402
+============================================ =========== =========== ======
+
+The two classes that carried release 1.1's nets over 1.0 ns grew by 1,599
+cells, and 69% of all the growth lies in the three channels, which are
+272.16 um high in both releases. We take the transition limit as the main
+cause. That is inference, since no run removed the buffers and timed the nets
+again, or placed the design with one change at a time, and the read mux
+region's share cannot be told apart from the limit's without such a run. The
+growth of about 820 cells in register logic is not explained: release 1.1 had
+few nets over the limit there and their buffer trees did not get longer.
+Denser placement (59.4% against 57.4% after placement) is a candidate that was
+not tested. The classes come from rules on the nets' sinks and input cones,
+which place a cell that reaches both macro pins and registers with the SRAM
+inputs. The scripts of the trace were written for the run and are not kept in
+the repository.
+
 Not checked
 -----------
 
