@@ -15,18 +15,18 @@ three faults that the review of the new outline found (R32 to R34). The RTL,
 testbench and vectors are those of release 1.1. Releases 1.0 (commit 6ab1e3d)
 and 1.1 (commit 2efa007) stay buildable from their commits.
 
-``make signoff THREADS=8`` in a fresh clone of commit 1cc94a4 gave SIGNOFF
-PASS on 2026-12-25 (run make-signoff-7, 28 passed), and the project's own
-checks and the read-back of every hand-off view passed on the same layout,
-with nothing in ``signoff/pending``. Its release bars (``signoff run
---release`` on that layout) have not run yet, so release 1.2 is not yet
-complete.
+Release 1.2 is the layout that ``make signoff`` builds from commit 1cc94a4.
+``make signoff THREADS=8`` in a fresh clone of that commit gave SIGNOFF PASS
+on 2026-12-25 (run make-signoff-7, 28 passed), and the project's own checks
+and the read-back of every hand-off view passed on the same layout, with
+nothing in ``signoff/pending``. ``signoff run --release`` on that layout gave
+SIGNOFF PASS with 29 passed (run release-1.2), its record check finding every
+figure within its bounds.
 
 Open in release 1.2
 -------------------
 
-- The release bars have not run on the layout of make-signoff-7.
-- The kit's extra DRC rules have not run on release 1.2's GDS.
+- The kit's extra DRC rules have not finished on release 1.2's GDS.
 - Dynamic drop is not analysed; sign-off judges static drop only.
 - As in release 1.1, the gating proof of the quantizer is bounded at 15 cycles
   from reset, control mutants 93 and 94 survive, and the spare flops are not

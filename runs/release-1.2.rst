@@ -136,6 +136,27 @@ DC limit at worst, on VDD's TopMetal1, at 1.25 times the power), the power
 window and the correlation of the flow's slack with sign-off's (largest gap
 0.003 ns). The read-back of the hand-off views passed all 83 checks.
 
+Release bars (run release-1.2)
+------------------------------
+
+``signoff run --release`` on make-signoff-7's layout, in its own output
+folder with eight threads (run release-1.2), took 100 minutes, with the kit's
+extra DRC rules running beside it on four threads. Magic's extraction inside
+LVS took about an hour. Lines of the summary, with the times left out::
+
+    PASS  slack        78 of 78 items passed
+    PASS  power        5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       30 of 30 items passed
+    SIGNOFF PASS pherkad_jxr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed, and the record check found all 30 figures within their
+bounds of ``runs/signoff.csv``. The figures are make-signoff-7's to the
+digit (setup +0.10611 ns, hold +0.095072 ns, 69.766 mW). Release 1.2 is the
+layout that ``make signoff`` builds from commit 1cc94a4.
+
 Timing repair cells, traced (run repair-trace)
 ----------------------------------------------
 
@@ -189,6 +210,6 @@ the repository.
 Not checked
 -----------
 
-The release bars (``signoff run --release``) have not run on this layout, and
-the kit's extra DRC rules have not run on its GDS. The lock check reads N/A in
-a clone outside the project's own folder, as in earlier releases.
+The kit's extra DRC rules have not finished on release 1.2's GDS. The lock
+check reads N/A in a clone outside the project's own folder, as in earlier
+releases.
