@@ -73,6 +73,15 @@ proc net_pins {net} {
 proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
+# Cells that are new since the snapshot or changed in master, place or orientation, in the block's order,
+# leaving out the masters listed
+proc changed_instances {{leave_out {}}} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $leave_out} continue
+        if {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [cell_state $inst]} continue
+        set inst
+    }
+}
 proc snapshot {} {
     set ::placed [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set ::placed [$inst getName] [cell_state $inst] }
@@ -90,11 +99,7 @@ proc reroute_changes {} {
 
     # Decap and fill cells are left out of the clearing, which would otherwise remove them
     # while the list still holds them.
-    set changed [lmap inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $spacers} continue
-        expr {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [cell_state $inst] ? [continue] : $inst}
-    }]
-    incr ::decaps_cleared [clear_decaps $changed]
+    incr ::decaps_cleared [clear_decaps [changed_instances $spacers]]
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::placed [$inst getName]]} continue
@@ -114,8 +119,7 @@ proc reroute_changes {} {
             dict set touched [$net getName] $net
         }
     }
-    foreach inst [$block getInsts] {
-        if {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [cell_state $inst]} continue
+    foreach inst [changed_instances] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -257,13 +261,6 @@ set pin_buffers 0
 # Each round reads the wires of the round before, since repaired nets are judged on estimates until routed.
 # Rounds after the second run only while setup or hold still misses, or while the round before changed cells
 # for slew or load, since a rerouted net can go round a macro and come out slower than its estimate.
-proc changed_cells {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::placed [$inst getName]] || [dict get $::placed [$inst getName]] ne [cell_state $inst]} { incr count }
-    }
-    return $count
-}
 set electrical_changes 1
 proc worst_slack_of {delay corner} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
@@ -279,7 +276,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
     incr pin_buffers [buffer_slow_macro_pins]
-    set electrical_changes [changed_cells]
+    set electrical_changes [llength [changed_instances]]
     puts "eco: $electrical_changes cells new or changed for slew and load"
     repair_timing -setup -setup_margin $::env(ECO_SPEF_SETUP_MARGIN)
     incr skewed [skew_late_registers]
