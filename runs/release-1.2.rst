@@ -157,6 +157,12 @@ bounds of ``runs/signoff.csv``. The figures are make-signoff-7's to the
 digit (setup +0.10611 ns, hold +0.095072 ns, 69.766 mW). Release 1.2 is the
 layout that ``make signoff`` builds from commit 1cc94a4.
 
+After the release, commit 0381308 puts the ECO's test for new and changed
+cells into one procedure in place of two copies. The ECO stage, run again
+with it at eight threads from layout-1.2c's routed database, wrote the same
+database byte for byte and took the same four rounds, so the final stage
+stayed up to date and the layout is release 1.2's.
+
 Timing repair cells, traced (run repair-trace)
 ----------------------------------------------
 
