@@ -21,12 +21,12 @@ on 2026-12-25 (run make-signoff-7, 28 passed), and the project's own checks
 and the read-back of every hand-off view passed on the same layout, with
 nothing in ``signoff/pending``. ``signoff run --release`` on that layout gave
 SIGNOFF PASS with 29 passed (run release-1.2), its record check finding every
-figure within its bounds.
+figure within its bounds. The kit's extra DRC rules passed on the same GDS
+(run extra-drc-1.2).
 
 Open in release 1.2
 -------------------
 
-- The kit's extra DRC rules have not finished on release 1.2's GDS.
 - Dynamic drop is not analysed; sign-off judges static drop only.
 - As in release 1.1, the gating proof of the quantizer is bounded at 15 cycles
   from reset, control mutants 93 and 94 survive, and the spare flops are not

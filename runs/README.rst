@@ -39,6 +39,7 @@ layout-1.2b         08da7ce routed [7] +0.106    0         +0.095    0        \-
 layout-1.2c         1cc94a4 routed [7] +0.106    0         +0.095    0        \-    ECO rounds on while slews change; 0 pins over
 make-signoff-7      1cc94a4 sign-off   +0.106    0         +0.095    0        0     die 3005 um square, 60.1%, 68,808 cells
 release-1.2         1cc94a4 release    +0.106    0         +0.095    0        0     signoff --release on the layout of make-signoff-7
+extra-drc-1.2       1cc94a4 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-7's GDS
 repair-trace        1cc94a4 trace [8]  \-        \-        \-        \-       \-    timing repair cells 6,554 to 8,956 traced by stage and class
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 

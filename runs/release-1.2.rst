@@ -157,6 +157,15 @@ bounds of ``runs/signoff.csv``. The figures are make-signoff-7's to the
 digit (setup +0.10611 ns, hold +0.095072 ns, 69.766 mW). Release 1.2 is the
 layout that ``make signoff`` builds from commit 1cc94a4.
 
+The kit's extra DRC rules ran on make-signoff-7's GDS itself, in a run of
+their own (extra-drc-1.2, ``signoff run --only drc`` on a copy of the
+configuration without ``extra_rules = false``, as ``make extra-drc`` writes
+it, four threads). All main, extra and density decks passed with no counted
+marker in 152 minutes::
+
+    PASS  drc          3 of 3 items passed
+        note: not counted: 922 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
 After the release, commit 0381308 puts the ECO's test for new and changed
 cells into one procedure in place of two copies. The ECO stage, run again
 with it at eight threads from layout-1.2c's routed database, wrote the same
@@ -216,6 +225,7 @@ the repository.
 Not checked
 -----------
 
-The kit's extra DRC rules have not finished on release 1.2's GDS. The lock
-check reads N/A in a clone outside the project's own folder, as in earlier
-releases.
+The lock check reads N/A in a clone outside the project's own folder, as in
+earlier releases. The repair trace classed cells by rules, not by timing, and
+ran no experiment that separates the transition limit from the read mux
+region.
