@@ -27,7 +27,9 @@ figure within its bounds. The kit's extra DRC rules passed on the same GDS
 Open in release 1.2
 -------------------
 
-- Dynamic drop is not analysed; sign-off judges static drop only.
+- Dynamic drop is not analysed. Sign-off judges static drop only.
+- About 820 of the 2,402 timing repair cells added in release 1.2 lie in
+  register logic, and run repair-trace found no cause for them.
 - As in release 1.1, the gating proof of the quantizer is bounded at 15 cycles
   from reset, control mutants 93 and 94 survive, and the spare flops are not
   on the scan chains.
