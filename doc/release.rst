@@ -29,7 +29,9 @@ Open in release 1.2
 
 - Dynamic drop is not analysed. Sign-off judges static drop only.
 - About 820 of the 2,402 timing repair cells added in release 1.2 lie in
-  register logic, and run repair-trace found no cause for them.
+  register logic. After placement that part is limit buffers and a spread of
+  rebuilt gates as wide as between two near-equal runs (run repair-causes),
+  but it was not traced past placement.
 - As in release 1.1, the gating proof of the quantizer is bounded at 15 cycles
   from reset, control mutants 93 and 94 survive, and the spare flops are not
   on the scan chains.
@@ -103,9 +105,10 @@ Spare groups, farthest cell         126, 140.6 um        126, 135.5 um
 
 The timing repair rose by 2,400 cells. Run repair-trace found 1,600 of them on
 the read mux data and at SRAM inputs, the long channel nets that release 1.1
-had left at edges of 1.0 to 2.5 ns, so most of the rise is the 1.0 ns
-transition limit, which the repair now meets on every pin. About 820 more lie
-in register logic, where the trace found no cause. Hold cells fell by 663,
+had left at edges of 1.0 to 2.5 ns, and placement without the 1.0 ns limit
+took all of those away (run repair-causes), so the rise is the price of the
+limit, which the repair now meets on every pin. The smaller core added none.
+Hold cells fell by 663,
 most of them on scan shift hops, since the chains now follow the tree's leaves
 (95 now end on a scan data input, against 745 in release 1.1).
 

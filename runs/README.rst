@@ -41,6 +41,7 @@ make-signoff-7      1cc94a4 sign-off   +0.106    0         +0.095    0        0 
 release-1.2         1cc94a4 release    +0.106    0         +0.095    0        0     signoff --release on the layout of make-signoff-7
 extra-drc-1.2       1cc94a4 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-7's GDS
 repair-trace        1cc94a4 trace [8]  \-        \-        \-        \-       \-    timing repair cells 6,554 to 8,956 traced by stage and class
+repair-causes       2c43cfb placement  \-        \-        \-        \-       \-    placed again without the limit, on 1.1's outline, and both
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by

@@ -222,10 +222,51 @@ which place a cell that reaches both macro pins and registers with the SRAM
 inputs. The scripts of the trace were written for the run and are not kept in
 the repository.
 
+Repair causes at placement (run repair-causes)
+----------------------------------------------
+
+Most of the rise is there after placement, which takes under a minute, so run
+repair-causes placed release 1.2's netlist again with one change at a time
+(commit 2c43cfb, four threads): B without the transition limit in the
+layout's constraints, C on release 1.1's core and die, and D with both. Each
+was repeated with the core two sites wider (E to H), to see how far the
+counts move when nothing that matters changes. Cells after placement:
+
+===================================== ======= ======= ======= ======= =======
+Placement                             1.1     A (1.2) B       C       D
+===================================== ======= ======= ======= ======= =======
+Timing repair                         5,957   7,829   4,646   7,377   4,942
+Same, core two sites wider            \-      7,121   4,929   7,811   4,546
+Buffers on read mux data, SRAM inputs 664     2,078   583     \-      \-
+Design repair                         4,211   5,284   4,099   5,274   4,421
+Slew misses, repair_design            1,302   3,113   1,164   3,106   1,173
+Utilization after placement           57.4%   59.9%   59.1%   58.3%   57.6%
+===================================== ======= ======= ======= ======= =======
+
+Without the limit the timing repair falls by 3,183 cells (2,192 in the
+repeat), and its buffers by 1,955, more than the 1,655 that release 1.2 added
+over release 1.1. The buffers on read mux data and at SRAM inputs fall to 583,
+below release 1.1's 664, so the limit accounts for all of their growth and
+the read mux region adds none. Release 1.1's larger outline lowers nothing. It
+adds about 600 buffers with the limit kept and changes them by under 200
+without it, which is the spread between the paired runs. With both changes
+undone the timing repair is 1,000 to 1,400 cells below release 1.1's, so the
+rest of release 1.2's placement (the read mux regions, the planned trees and
+their ``buf_4`` leaves) saves about that many. Those were not told apart.
+
+The repeats move the buffers by 11 to 152 but the logic gates that timing
+repair rebuilds by 220 to 677, and the register logic by up to 816. The 526
+more register-logic cells after placement are 281 buffers, which the limit
+removes, and 245 gates, inside that spread. The 820 of the final layout are
+most likely the same mix, but no run went past placement, so that is
+inference. Release 1.1's outline fails two of the floorplan check's verdicts
+in run C (the 53% start and the feed points), as it should. The runs'
+scripts were written for them and are not kept in the repository.
+
 Not checked
 -----------
 
 The lock check reads N/A in a clone outside the project's own folder, as in
-earlier releases. The repair trace classed cells by rules, not by timing, and
-ran no experiment that separates the transition limit from the read mux
-region.
+earlier releases. The repair trace classed cells by rules, not by timing. The
+placement runs of repair-causes were not taken on to the clock trees or
+routing, timed, or judged for slew, and each was repeated once only.
