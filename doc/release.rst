@@ -108,9 +108,9 @@ the read mux data and at SRAM inputs, the long channel nets that release 1.1
 had left at edges of 1.0 to 2.5 ns, and placement without the 1.0 ns limit
 took all of those away (run repair-causes), so the rise is the price of the
 limit, which the repair now meets on every pin. The smaller core added none.
-Hold cells fell by 663,
-most of them on scan shift hops, since the chains now follow the tree's leaves
-(95 now end on a scan data input, against 745 in release 1.1).
+Hold cells fell by 663, most of them on scan shift hops, since the chains now
+follow the tree's leaves (95 now end on a scan data input, against 745 in
+release 1.1).
 
 Release 1.1
 ===========
