@@ -62,12 +62,12 @@ found no relation between the registers.
 
 [7] Sign-off's slack, electrical, clocks and sdc checks alone on the routed
 layout. The setup figure is sign-off's where it ran, else the flow's own.
+Runs read-mux-select and scan-by-leaf started from commit 966fd13, each with
+one fix alone, on four threads; their commits are those of their own branch.
 
 [8] Repair cells of release 1.1's layout (make-signoff-5) and of layout-1.2c
 counted in each stage's database and classed by what they drive, with the
 layout tool and scripts written for the run.
-Runs read-mux-select and scan-by-leaf started from commit 966fd13, each with
-one fix alone, on four threads; their commits are those of their own branch.
 
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
@@ -86,7 +86,8 @@ Records
 - Power at the peak workload (power-1.0, power-1.1a, power-1.1b, rc-trace)
 - Release 1.1: make-signoff-4 to make-signoff-6 and the release bars
 - Release 1.2: the new outline and the layout findings of release 1.1
-  (outline-0, layout-1.2a to 1.2c, make-signoff-7)
+  (outline-0, layout-1.2a to 1.2c, make-signoff-7, release-1.2,
+  extra-drc-1.2, repair-trace, repair-causes)
 - Read mux select on the 1.2 outline (read-mux-select)
 - Scan chains by clock leaf (scan-by-leaf)
 

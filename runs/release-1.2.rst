@@ -201,8 +201,7 @@ Timing repair cells by class                 Release 1.1 Release 1.2 Change
 ============================================ =========== =========== ======
 Read mux data, RAM output registers onward   309         1,266       +957
 SRAM inputs, direct or through bank logic    568         1,210       +642
-Register logic (ascan, pct, rc, quant,       4,111       4,930       +819
-pass1, vlc)
+Register logic, ascan/pct/rc/quant/pass1/vlc 4,111       4,930       +819
 Read mux select                              125         28          -97
 Everything else                              1,441       1,522       +81
 Total                                        6,554       8,956       +2,402
@@ -211,11 +210,11 @@ Total                                        6,554       8,956       +2,402
 The two classes that carried release 1.1's nets over 1.0 ns grew by 1,599
 cells, and 69% of all the growth lies in the three channels, which are
 272.16 um high in both releases. We take the transition limit as the main
-cause. That is inference, since no run removed the buffers and timed the nets
-again, or placed the design with one change at a time, and the read mux
-region's share cannot be told apart from the limit's without such a run. The
-growth of about 820 cells in register logic is not explained: release 1.1 had
-few nets over the limit there and their buffer trees did not get longer.
+cause. That is inference, since the trace removed no buffers to time the nets
+again, nor placed the design with one change at a time. Run repair-causes
+below did the latter at placement. The growth of about 820 cells in register
+logic is not explained by the trace: release 1.1 had few nets over the limit
+there and their buffer trees did not get longer.
 Denser placement (59.4% against 57.4% after placement) is a candidate that was
 not tested. The classes come from rules on the nets' sinks and input cones,
 which place a cell that reaches both macro pins and registers with the SRAM
