@@ -93,10 +93,77 @@ FINAL_GDS = $(BUILD)/final/$(DESIGN_TOP).gds
 gds: final
 	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh flow/fill.py" "$(FINAL_GDS)" flow/gds.sh
 
-# The whole sign-off run on the final layout, recorded in runs/signoff.csv, then the project's own checks
-signoff: gds picture views
-	@signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP); status=$$?; \
-	 $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+# Both levels: release 1.2's final layout and the ECO's on top of it, each signed off in a whole run recorded in
+# runs/signoff.csv and then put through the project's own checks
+signoff: gds picture views eco-synth eco-gds eco-picture eco-views
+	@status=0; \
+	 signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP) || status=1; \
+	 $(MAKE) --no-print-directory -k checks || status=1; \
+	 signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
+	 $(MAKE) --no-print-directory -k eco-checks || status=1; \
+	 exit $$status
+
+# Release 1.3: a metal-only ECO on release 1.2's final layout, with the RTL change as a patch on a copy
+ECO_BUILD := build/bist_eco
+ECO_PATCH := eco/bist_enable.patch
+ECO_STAGE = BUILD=$(ECO_BUILD) flow/stage.sh
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_TOP).v
+ECO_DB = $(ECO_BUILD)/eco/$(DESIGN_TOP).odb
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_SIGNOFF_OUT = build/signoff/$(DESIGN_TOP)_eco
+# SHA-256 of release 1.2's final DEF from its sign-off run make-signoff-7, which the ECO must start from
+RELEASE_12_DEF_SHA256 := 5429701bd8de3348ceb363a83286479b890b017fe7f459b642c0b619a70ccc29
+
+.PHONY: eco-start eco-rtl eco-synth eco-route eco-final eco-gds eco-views eco-picture eco-function eco-checks
+
+eco-start: final
+	@echo "$(RELEASE_12_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check --quiet || \
+	 { echo "eco-start: $(FINAL_DEF) is not release 1.2's final DEF"; exit 1; }
+	@echo "eco-start: $(FINAL_DEF) is release 1.2's final DEF"
+
+eco-rtl:
+	@$(ECO_STAGE) rtl "$(RTL_FILES) design.json $(ECO_PATCH) eco/apply.sh" "$(ECO_BUILD)/design.json $(ECO_RTL_FILES)" \
+	 eco/apply.sh $(ECO_PATCH) $(ECO_BUILD)
+
+# The patched copy synthesized again, as the netlist that the ECO's layout is proved equal to
+eco-synth: eco-rtl
+	@SYNTH_DIR=$(CURDIR)/$(ECO_BUILD)/synth DONT_USE_CELLS="$(SYNTH_DONT_USE)" RTL_FILES="$(ECO_RTL_FILES)" \
+	 $(ECO_STAGE) synth "$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk" "$(ECO_SYNTH_NETLIST)" $(SYNTHESIZE)
+
+eco-route: eco-start
+	@ECO_BUILD=$(CURDIR)/$(ECO_BUILD) $(ECO_STAGE) eco "$(FINAL_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) eco/bist_enable.tcl" \
+	 "$(ECO_DB)" $(LAYOUT) eco/bist_enable.tcl
+
+eco-final: eco-route
+	@FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) FINAL_FROM=eco $(ECO_STAGE) final \
+	 "$(ECO_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl)" \
+	 "$(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v" $(LAYOUT) flow/final.tcl
+
+eco-gds: eco-final
+	@GDS_DIR=$(ECO_FINAL) $(ECO_STAGE) gds "$(ECO_FINAL)/$(DESIGN_TOP).def flow/gds.py flow/gds.sh flow/fill.py" \
+	 "$(ECO_FINAL)/$(DESIGN_TOP).gds" flow/gds.sh
+
+eco-views: eco-gds
+	@VIEWS_INPUT=$(ECO_FINAL) VIEWS_DIR=$(ECO_BUILD)/views LAYOUT="$(LAYOUT)" flow/views.sh
+
+eco-picture: eco-final
+	@FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) $(ECO_STAGE) picture \
+	 "$(ECO_FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl flow/lefs.tcl" \
+	 "$(ECO_FINAL)/$(DESIGN_TOP).png $(ECO_FINAL)/$(DESIGN_TOP)_array.png" \
+	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
+
+# Bench, coverage and mutants on the patched RTL
+eco-function: eco-rtl
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function_eco
+
+# The project's own checks on the ECO's netlist and layout. Its floorplan and scan targets are release 1.2's,
+# since the ECO moves no cell. An access next to a change of A_BIST_EN fails the scan check here.
+eco-checks:
+	@$(MAKE) --no-print-directory -k scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps \
+	 CHECKS=build/checks_eco CHECK_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECK_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def \
+	 SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/$(DESIGN_TOP)_eco.toml \
+	 ENDPOINTS=$(ECO_FINAL)/reports/endpoints.tsv SCAN_BIST_EN_RULE=fail
 
 # Hand-off views of the final layout, each read back
 VIEWS_DIR ?= $(BUILD)/views
@@ -178,6 +245,11 @@ CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_DEF ?= $(FINAL_DEF)
 SCAN_REPORT ?= $(BUILD)/logs/place.log $(BUILD)/logs/cts.log
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+ENDPOINTS ?= $(BUILD)/final/reports/endpoints.tsv
+# Release 1.2's capture cycles can change A_BIST_EN next to an access, so its scan check counts those edges,
+# and eco-checks fails on any.
+SCAN_BIST_EN_RULE ?= count
 CLOCK_SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 CLOCK_SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
 BIST_RUNS = "clean" \
@@ -217,14 +289,14 @@ drop-maps:
 # The flow's routed slack against sign-off's, endpoint by endpoint
 correlation:
 	@mkdir -p $(CHECKS)
-	python3 flow/correlate.py $(BUILD)/final/reports/endpoints.tsv $(SIGNOFF_OUT) > $(CHECKS)/correlation.txt
+	python3 flow/correlate.py $(ENDPOINTS) $(SIGNOFF_OUT) > $(CHECKS)/correlation.txt
 	@tail -n 1 $(CHECKS)/correlation.txt
 
 # Flush, pattern, capture and unload through every chain
 scan-shift:
 	@mkdir -p $(CHECKS)/scan
 	python3 checks/scan_chains.py --netlist $(CHECK_NETLIST) --models $(KIT_MODELS) tb/sram_models.sv \
-	 --report $(SCAN_REPORT) --out $(CHECKS)/scan
+	 --report $(SCAN_REPORT) --out $(CHECKS)/scan --bist-en-rule $(SCAN_BIST_EN_RULE)
 	@$(SCAN_SHIFT_SIM) > $(CHECKS)/scan/scan_shift.log 2>&1; status=$$?; \
 	 grep -E "^(chain|note)" $(CHECKS)/scan/scan_shift.log; \
 	 [ $$status -eq 0 ] && grep -q "SCAN SHIFT PASS" $(CHECKS)/scan/scan_shift.log || \
@@ -259,7 +331,7 @@ clock-tree:
 em:
 	@mkdir -p $(CHECKS)
 	@python3 checks/em.py --ir $(SIGNOFF_OUT)/ir --def $(CHECK_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	 --cell-lef $(CELL_LEFS) --config signoff/$(DESIGN_TOP).toml --report $(SIGNOFF_OUT)/report.json \
+	 --cell-lef $(CELL_LEFS) --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
 	 > $(CHECKS)/em.log 2>&1; status=$$?; cat $(CHECKS)/em.log; exit $$status
 
 # Release 1.1's clock gating proved against release 1.0, outside CI. GATING_CONTROL=1 holds scan_en high in

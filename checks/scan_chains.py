@@ -115,6 +115,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the taps module and the chain list")
     parser.add_argument("--tb-path", default="scan_shift_tb.dut")
     parser.add_argument("--chains", type=int, default=3)
+    parser.add_argument("--bist-en-rule", choices=("count", "fail"), default="fail",
+                        help="fail on an access next to a change of A_BIST_EN, or only count them")
     args = parser.parse_args()
 
     outputs = cell_outputs(args.models)
@@ -308,12 +310,13 @@ def main():
                     taps.write("  assign %s_%d = 1'b0;\n" % (wire, index))
             taps.write("\n")
 
-        # A capture cycle can still change A_BIST_EN next to an access, so the SRAM model's BIST_EN rule, which
-        # is the functional operation's, is held off here and the testbench counts the breaks itself.
+        # The SRAM model's BIST_EN rule is held off here, and the testbench counts the breaks itself, so that a
+        # layout whose capture cycles can change A_BIST_EN (release 1.2) still gets its chains checked.
         macros = [name for master, name, pins in instances if master.startswith("RM_")]
         if len(macros) > 32:
             sys.exit("scan_chains: the testbench follows at most 32 macros")
         taps.write("  localparam int MACROS = %d;\n" % len(macros))
+        taps.write("  localparam bit BIST_EN_RULE_FAILS = %d;\n" % (args.bist_en_rule == "fail"))
         taps.write("  wire [31:0] macro_bist_en;\n  wire [31:0] macro_enabled;\n")
         taps.write("  wire [%d:0] macro_pins [32];\n" % (len(MACRO_PINS) - 1))
         if len(macros) < 32:

@@ -491,6 +491,8 @@ module scan_shift_tb;
     check_hold();
 
     $display("note: %0d macro clock edges broke the datasheet's BIST_EN rule", bist_rule_breaks);
+    if (taps.BIST_EN_RULE_FAILS && bist_rule_breaks != 0)
+      complain($sformatf("%0d macro clock edges with an access next to a change of A_BIST_EN", bist_rule_breaks));
     if (errors == 0) $display("SCAN SHIFT PASS");
     else $fatal(1, "SCAN SHIFT FAIL: %0d errors", errors);
     $finish;
