@@ -816,6 +816,35 @@ run). The test access controller holds MEN and BIST_MEN low for a cycle before
 and after BIST_EN changes, as the macro datasheet requires (Operation Tables),
 and keeps the functional units idle in this mode.
 
+The macros see the BIST enable register only in memory BIST mode. In every
+other mode ``A_BIST_EN`` is low on all thirteen macros, so neither a capture
+cycle nor function can change it. Up to release 1.2 it followed the register
+whenever ``scan_en`` was low, and a capture cycle could then change it next to
+an access: a chain that loaded a 1 into the register raised ``A_BIST_EN`` at
+the first capture edge, and the scan check on release 1.2's final netlist
+counts 17 such macro clock edges.
+
+Release 1.3 makes the change as a metal-only ECO on release 1.2's final
+layout. Synthesis had merged the thirteen wrappers' enables into one AND gate
+of the register and the inverted internal scan enable, which drives every
+``A_BIST_EN`` pin through at most four buffers. The ECO moves that gate's
+second input to the BIST mode decode (``test_mode`` = 10), a net that already
+passes 12 um from the gate. No spare cell is used and
+no cell moves. Three nets are routed again: the inverted scan enable, which
+loses the gate's pin, the BIST mode decode, which gains a branch to it, and
+the register's net, whose wire at the gate's other pin makes way. The ECO
+script finds the gate by tracing every macro's ``A_BIST_EN`` back through
+buffers, and the decode by constant propagation of all eight codes of
+``test_mode`` and ``scan_en``.
+
+The BIST sequence does not change. ``test_mode`` changes only while ``rst_n``
+is low, and ``rst_n`` clears the register, so the decode is steady whenever the
+register can be 1. In BIST mode the gate passes the register exactly as before,
+with MEN and BIST_MEN low for a cycle on each side of its two edges, and the
+path from the register to the farthest macro keeps its gate and buffers. In
+scan shift the scan enable held ``A_BIST_EN`` low before the ECO, and the
+decode holds it low now.
+
 Floorplan
 =========
 
