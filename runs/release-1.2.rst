@@ -219,7 +219,9 @@ Denser placement (59.4% against 57.4% after placement) is a candidate that was
 not tested. The classes come from rules on the nets' sinks and input cones,
 which place a cell that reaches both macro pins and registers with the SRAM
 inputs. The scripts of the trace were written for the run and are not kept in
-the repository.
+the repository, so the class table can't be repeated from it. The placement
+log figures above can, since they come from the flow's own logs of the two
+releases' commits.
 
 Repair causes at placement (run repair-causes)
 ----------------------------------------------
@@ -260,7 +262,8 @@ removes, and 245 gates, inside that spread. The 820 of the final layout are
 most likely the same mix, but no run went past placement, so that is
 inference. Release 1.1's outline fails two of the floorplan check's verdicts
 in run C (the 53% start and the feed points), as it should. The runs'
-scripts were written for them and are not kept in the repository.
+scripts were written for them and are not kept in the repository, so the
+table above can't be repeated from it.
 
 Not checked
 -----------
