@@ -94,12 +94,16 @@ gds: final
 	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh flow/fill.py" "$(FINAL_GDS)" flow/gds.sh
 
 # Both levels: release 1.2's final layout and the ECO's on top of it, each signed off in a whole run recorded in
-# runs/signoff.csv and then put through the project's own checks
-signoff: gds picture views eco-synth eco-gds eco-picture eco-views
-	@status=0; \
+# runs/signoff.csv and then put through the project's own checks. The ECO's layout is built while release 1.2's
+# sign-off runs, and release 1.2's checks run beside the ECO's sign-off, so that one sign-off runs at a time.
+signoff: gds picture views
+	@status=0; mkdir -p build/signoff; \
+	 $(MAKE) --no-print-directory eco-synth eco-gds eco-picture eco-views > build/signoff/eco_layout.log 2>&1 & layout=$$!; \
 	 signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP) || status=1; \
-	 $(MAKE) --no-print-directory -k checks || status=1; \
+	 wait $$layout || status=1; cat build/signoff/eco_layout.log; \
+	 $(MAKE) --no-print-directory -k checks > build/signoff/checks.log 2>&1 & checks=$$!; \
 	 signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
+	 wait $$checks || status=1; cat build/signoff/checks.log; \
 	 $(MAKE) --no-print-directory -k eco-checks || status=1; \
 	 exit $$status
 
