@@ -9,7 +9,9 @@ fix. R13 to R18 came from a second reading of the plan, and R19 to R22 from a
 reading of the first routed layout and its sign-off run. R23 to R27 came from
 a review of the register clock gating of release 1.1 before its RTL change.
 R28 to R31 came from a reading of release 1.1's signed-off layout, and R32 to
-R34 from a review of release 1.2's outline before its layout.
+R34 from a review of release 1.2's outline before its layout. R35 to R38 came
+from a reading of release 1.2's signed-off layout and records, and R39 on from
+a review of release 1.3's change to ``A_BIST_EN``.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +351,39 @@ R34 from a review of release 1.2's outline before its layout.
      - The section is derived again from the script's count and share and
        release 1.2's core.
      - floorplan log against the specification
+   * - R35
+     - In scan capture (``test_mode`` 01, ``scan_en`` low) the BIST enable
+       register holds what the chain loaded, so ``A_BIST_EN`` of all 13
+       macros can change in a capture cycle next to an access. The scan check
+       on release 1.2's final netlist counts 13 such macro clock edges, which
+       the macro datasheet forbids, and the integration notes left it to the
+       patterns to load a 0.
+     - medium
+     - ``A_BIST_EN`` follows the register only in memory BIST mode. Release
+       1.3 makes the change as a metal-only ECO on release 1.2's layout, which
+       moves the shared enable gate's second input to the BIST mode decode.
+     - scan check on the ECO's final netlist, which fails on any such edge;
+       memory BIST on that netlist; run record "Release 1.3"
+   * - R36
+     - Sign-off's record showed 43,554 of 110,846 timed endpoints under
+       exceptions, and no document said which exception covers which.
+     - low
+     - A table in the specification gives each exception, its modes, the
+       endpoints it covers on the released layout and why that set is right.
+     - specification, section Timing exceptions; sign-off exceptions check
+   * - R37
+     - Sign-off extracts the final DEF, which has no metal fill, so the
+       coupling of the fill that the GDS adds is in no timing run.
+     - low
+     - Open, for a later release.
+     - none yet
+   * - R38
+     - The records of runs repair-trace and repair-causes rest on scripts that
+       were not kept.
+     - low
+     - The records say that their tables can't be repeated from the
+       repository.
+     - run records "Release 1.2"
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and

@@ -820,9 +820,9 @@ The macros see the BIST enable register only in memory BIST mode. In every
 other mode ``A_BIST_EN`` is low on all thirteen macros, so neither a capture
 cycle nor function can change it. Up to release 1.2 it followed the register
 whenever ``scan_en`` was low, and a capture cycle could then change it next to
-an access: a chain that loaded a 1 into the register raised ``A_BIST_EN`` at
-the first capture edge, and the scan check on release 1.2's final netlist
-counts 17 such macro clock edges.
+an access. A chain that loaded a 1 into the register raised ``A_BIST_EN`` as
+soon as ``scan_en`` fell, and the scan check on release 1.2's final netlist
+counts 13 macro clock edges with an access next to such a change.
 
 Release 1.3 makes the change as a metal-only ECO on release 1.2's final
 layout. Synthesis had merged the thirteen wrappers' enables into one AND gate
