@@ -102,20 +102,20 @@ signoff: gds picture views
 	 signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP) || status=1; \
 	 wait $$layout || status=1; cat build/signoff/eco_layout.log; \
 	 $(MAKE) --no-print-directory -k checks > build/signoff/checks.log 2>&1 & checks=$$!; \
-	 signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
+	 signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --record --out $(BIST_SIGNOFF_OUT) || status=1; \
 	 wait $$checks || status=1; cat build/signoff/checks.log; \
 	 $(MAKE) --no-print-directory -k eco-checks || status=1; \
 	 exit $$status
 
 # Release 1.3: a metal-only ECO on release 1.2's final layout, with the RTL change as a patch on a copy
-ECO_BUILD := build/bist_eco
-ECO_PATCH := eco/bist_enable.patch
-ECO_STAGE = BUILD=$(ECO_BUILD) flow/stage.sh
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
-ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_TOP).v
-ECO_DB = $(ECO_BUILD)/eco/$(DESIGN_TOP).odb
-ECO_FINAL = $(ECO_BUILD)/final
-ECO_SIGNOFF_OUT = build/signoff/$(DESIGN_TOP)_eco
+BIST_BUILD := build/bist_eco
+BIST_PATCH := eco/bist_enable.patch
+BIST_STAGE = BUILD=$(BIST_BUILD) flow/stage.sh
+BIST_RTL_FILES = $(patsubst rtl/%,$(BIST_BUILD)/rtl/%,$(RTL_FILES))
+BIST_SYNTH_NETLIST = $(BIST_BUILD)/synth/$(DESIGN_TOP).v
+BIST_DB = $(BIST_BUILD)/eco/$(DESIGN_TOP).odb
+BIST_FINAL = $(BIST_BUILD)/final
+BIST_SIGNOFF_OUT = build/signoff/$(DESIGN_TOP)_eco
 # SHA-256 of release 1.2's final DEF from its sign-off run make-signoff-7, which the ECO must start from
 RELEASE_12_DEF_SHA256 := 5429701bd8de3348ceb363a83286479b890b017fe7f459b642c0b619a70ccc29
 
@@ -127,34 +127,34 @@ eco-start: final
 	@echo "eco-start: $(FINAL_DEF) is release 1.2's final DEF"
 
 eco-rtl:
-	@$(ECO_STAGE) rtl "$(RTL_FILES) design.json $(ECO_PATCH) eco/apply.sh" "$(ECO_BUILD)/design.json $(ECO_RTL_FILES)" \
-	 eco/apply.sh $(ECO_PATCH) $(ECO_BUILD)
+	@$(BIST_STAGE) rtl "$(RTL_FILES) design.json $(BIST_PATCH) eco/apply.sh" "$(BIST_BUILD)/design.json $(BIST_RTL_FILES)" \
+	 eco/apply.sh $(BIST_PATCH) $(BIST_BUILD)
 
 # The patched copy synthesized again, as the netlist that the ECO's layout is proved equal to
 eco-synth: eco-rtl
-	@SYNTH_DIR=$(CURDIR)/$(ECO_BUILD)/synth DONT_USE_CELLS="$(SYNTH_DONT_USE)" RTL_FILES="$(ECO_RTL_FILES)" \
-	 $(ECO_STAGE) synth "$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk" "$(ECO_SYNTH_NETLIST)" $(SYNTHESIZE)
+	@SYNTH_DIR=$(CURDIR)/$(BIST_BUILD)/synth DONT_USE_CELLS="$(SYNTH_DONT_USE)" RTL_FILES="$(BIST_RTL_FILES)" \
+	 $(BIST_STAGE) synth "$(BIST_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk" "$(BIST_SYNTH_NETLIST)" $(SYNTHESIZE)
 
 eco-route: eco-start
-	@ECO_BUILD=$(CURDIR)/$(ECO_BUILD) $(ECO_STAGE) eco "$(FINAL_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) eco/bist_enable.tcl" \
-	 "$(ECO_DB)" $(LAYOUT) eco/bist_enable.tcl
+	@ECO_BUILD=$(CURDIR)/$(BIST_BUILD) $(BIST_STAGE) eco "$(FINAL_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) eco/bist_enable.tcl" \
+	 "$(BIST_DB)" $(LAYOUT) eco/bist_enable.tcl
 
 eco-final: eco-route
-	@FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) FINAL_FROM=eco $(ECO_STAGE) final \
-	 "$(ECO_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl)" \
-	 "$(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v" $(LAYOUT) flow/final.tcl
+	@FLOW_BUILD=$(CURDIR)/$(BIST_BUILD) FINAL_FROM=eco $(BIST_STAGE) final \
+	 "$(BIST_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl)" \
+	 "$(BIST_FINAL)/$(DESIGN_TOP).odb $(BIST_FINAL)/$(DESIGN_TOP).def $(BIST_FINAL)/$(DESIGN_TOP).v" $(LAYOUT) flow/final.tcl
 
 eco-gds: eco-final
-	@GDS_DIR=$(ECO_FINAL) $(ECO_STAGE) gds "$(ECO_FINAL)/$(DESIGN_TOP).def flow/gds.py flow/gds.sh flow/fill.py" \
-	 "$(ECO_FINAL)/$(DESIGN_TOP).gds" flow/gds.sh
+	@GDS_DIR=$(BIST_FINAL) $(BIST_STAGE) gds "$(BIST_FINAL)/$(DESIGN_TOP).def flow/gds.py flow/gds.sh flow/fill.py" \
+	 "$(BIST_FINAL)/$(DESIGN_TOP).gds" flow/gds.sh
 
 eco-views: eco-gds
-	@VIEWS_INPUT=$(ECO_FINAL) VIEWS_DIR=$(ECO_BUILD)/views LAYOUT="$(LAYOUT)" flow/views.sh
+	@VIEWS_INPUT=$(BIST_FINAL) VIEWS_DIR=$(BIST_BUILD)/views LAYOUT="$(LAYOUT)" flow/views.sh
 
 eco-picture: eco-final
-	@FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) $(ECO_STAGE) picture \
-	 "$(ECO_FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl flow/lefs.tcl" \
-	 "$(ECO_FINAL)/$(DESIGN_TOP).png $(ECO_FINAL)/$(DESIGN_TOP)_array.png" \
+	@FLOW_BUILD=$(CURDIR)/$(BIST_BUILD) $(BIST_STAGE) picture \
+	 "$(BIST_FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl flow/lefs.tcl" \
+	 "$(BIST_FINAL)/$(DESIGN_TOP).png $(BIST_FINAL)/$(DESIGN_TOP)_array.png" \
 	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
 
 # Bench, coverage and mutants on the patched RTL
@@ -165,9 +165,9 @@ eco-function: eco-rtl
 # since the ECO moves no cell. An access next to a change of A_BIST_EN fails the scan check here.
 eco-checks:
 	@$(MAKE) --no-print-directory -k scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps \
-	 CHECKS=build/checks_eco CHECK_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v CHECK_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def \
-	 SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/$(DESIGN_TOP)_eco.toml \
-	 ENDPOINTS=$(ECO_FINAL)/reports/endpoints.tsv SCAN_BIST_EN_RULE=fail
+	 CHECKS=build/checks_eco CHECK_NETLIST=$(BIST_FINAL)/$(DESIGN_TOP).v CHECK_DEF=$(BIST_FINAL)/$(DESIGN_TOP).def \
+	 SIGNOFF_OUT=$(BIST_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/$(DESIGN_TOP)_eco.toml \
+	 ENDPOINTS=$(BIST_FINAL)/reports/endpoints.tsv SCAN_BIST_EN_RULE=fail
 
 # Hand-off views of the final layout, each read back
 VIEWS_DIR ?= $(BUILD)/views
