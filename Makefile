@@ -164,8 +164,8 @@ eco-function: eco-rtl
 # The project's own checks on the ECO's netlist and layout. Its floorplan and scan targets are release 1.2's,
 # since the ECO moves no cell. An access next to a change of A_BIST_EN fails the scan check here.
 eco-checks:
-	@$(MAKE) --no-print-directory -k scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps \
-	 CHECKS=build/checks_eco CHECK_NETLIST=$(BIST_FINAL)/$(DESIGN_TOP).v CHECK_DEF=$(BIST_FINAL)/$(DESIGN_TOP).def \
+	@$(MAKE) --no-print-directory -k scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation power-window \
+	 drop-maps CHECKS=build/checks_eco CHECK_NETLIST=$(BIST_FINAL)/$(DESIGN_TOP).v CHECK_DEF=$(BIST_FINAL)/$(DESIGN_TOP).def \
 	 SIGNOFF_OUT=$(BIST_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/$(DESIGN_TOP)_eco.toml \
 	 ENDPOINTS=$(BIST_FINAL)/reports/endpoints.tsv SCAN_BIST_EN_RULE=fail
 
@@ -251,8 +251,8 @@ SCAN_REPORT ?= $(BUILD)/logs/place.log $(BUILD)/logs/cts.log
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 ENDPOINTS ?= $(BUILD)/final/reports/endpoints.tsv
-# Release 1.2's capture cycles can change A_BIST_EN next to an access, so its scan check counts those edges,
-# and eco-checks fails on any.
+# Release 1.2's capture cycles can change A_BIST_EN next to an access, so its scan check leaves out the capture
+# with the BIST enable register at 1 and only counts such edges. eco-checks runs that capture and fails on any.
 SCAN_BIST_EN_RULE ?= count
 CLOCK_SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 CLOCK_SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
@@ -266,9 +266,9 @@ BIST_RUNS = "clean" \
  "qmap +sram_fault=64x64,37,45,1"
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
 
-.PHONY: checks scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps
+.PHONY: checks scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation power-window drop-maps
 
-checks: check scan-shift bist-netlist xprop-netlist clock-tree em correlation power-window drop-maps
+checks: check scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation power-window drop-maps
 
 # No control output unknown after reset, on the final netlist
 xprop-netlist:
@@ -318,6 +318,17 @@ bist-netlist:
 	  { tail -n 20 $(CHECKS)/bist/$$name.log; echo "bist-netlist: $$name failed"; exit 1; }; \
 	done
 	@echo "bist-netlist: passed"
+
+# A_BIST_EN of every macro within one clk period in memory BIST mode, at the slow corner on sign-off's wires.
+# BIST_ENABLE_UNCERTAINTY=6 leaves the farthest macros too little time, so that run must fail.
+BIST_ENABLE_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+bist-enable:
+	@mkdir -p $(CHECKS)
+	@BIST_ENABLE_DEF=$(CHECK_DEF) BIST_ENABLE_SPEF=$(BIST_ENABLE_SPEF) openroad -no_init -exit checks/bist_enable.tcl \
+	 > $(CHECKS)/bist_enable.log 2>&1; status=$$?; \
+	 grep -q "^bist-enable: passed" $(CHECKS)/bist_enable.log || status=1; \
+	 sed -n '/^macro /,$$p' $(CHECKS)/bist_enable.log; \
+	 [ $$status -eq 0 ] || { tail -n 5 $(CHECKS)/bist_enable.log; echo "bist-enable: failed"; exit 1; }
 
 # Insertion delay and skew of each tree, and the host link's port registers, at both corners
 clock-tree:

@@ -116,7 +116,8 @@ def main():
     parser.add_argument("--tb-path", default="scan_shift_tb.dut")
     parser.add_argument("--chains", type=int, default=3)
     parser.add_argument("--bist-en-rule", choices=("count", "fail"), default="fail",
-                        help="fail on an access next to a change of A_BIST_EN, or only count them")
+                        help="capture with the BIST enable register at 1 too and fail on an access next to a change"
+                             " of A_BIST_EN, or only count them")
     args = parser.parse_args()
 
     outputs = cell_outputs(args.models)

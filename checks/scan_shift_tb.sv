@@ -157,7 +157,9 @@ module scan_shift_tb;
 
   always @(posedge clk) begin
     for (int i = 0; i < taps.MACROS; i++) begin
-      if (taps.macro_bist_en[i] !== last_bist_en[i] && (last_enabled[i] !== 1'b0 || taps.macro_enabled[i] !== 1'b0))
+      // Counting starts once the pin is known, since every macro's last sample is unknown at the first edge.
+      if (last_bist_en[i] !== 1'bx && taps.macro_bist_en[i] !== last_bist_en[i] &&
+          (last_enabled[i] !== 1'b0 || taps.macro_enabled[i] !== 1'b0))
         bist_rule_breaks++;
     end
     last_bist_en = taps.macro_bist_en;
@@ -248,8 +250,8 @@ module scan_shift_tb;
     load_bits[chain][position] = value;
   endtask
 
-  // Only the quantizer's port reaches the buffer, and BIST_EN stays low on every macro
-  task automatic quantizer_access(bit write, logic [63:0] word);
+  // Only the quantizer's port reaches the buffer, with the BIST enable register as given
+  task automatic quantizer_access(bit write, logic [63:0] word, bit bist_enable);
     set_bit(taps.Q_WE_CHAIN[0], taps.Q_WE_POSITION[0], write);
     set_bit(taps.Q_RE_CHAIN[0], taps.Q_RE_POSITION[0], !write);
     set_bit(taps.Q_BANK_CHAIN[0], taps.Q_BANK_POSITION[0], 1'(taps.READ_BANK));
@@ -261,7 +263,7 @@ module scan_shift_tb;
     set_bit(taps.P1H_WE_CHAIN[0], taps.P1H_WE_POSITION[0], 1'b0);
     set_bit(taps.P1L_WE_CHAIN[0], taps.P1L_WE_POSITION[0], 1'b0);
     set_bit(taps.C_RE_CHAIN[0], taps.C_RE_POSITION[0], 1'b0);
-    set_bit(taps.BIST_EN_CHAIN[0], taps.BIST_EN_POSITION[0], 1'b0);
+    set_bit(taps.BIST_EN_CHAIN[0], taps.BIST_EN_POSITION[0], bist_enable);
   endtask
 
   task automatic shift_load(string phase);
@@ -298,19 +300,18 @@ module scan_shift_tb;
     scan_en = 1'b1;
   endtask
 
-  task automatic capture_read(ref bit [31:0] seed [CHAINS]);
-    logic [63:0] expect_word;
+  task automatic capture_read(ref bit [31:0] seed [CHAINS], input logic [63:0] expect_word, input bit bist_enable);
     logic [63:0] captured_word;
     logic [63:0] unloaded_word;
     int          unload_start;
 
     random_load(seed);
-    quantizer_access(1'b1, READ_WORD);
+    quantizer_access(1'b1, expect_word, bist_enable);
     shift_load("capture read, write load");
     capture_clk(1);
 
     random_load(seed);
-    quantizer_access(1'b0, '0);
+    quantizer_access(1'b0, '0, bist_enable);
     shift_load("capture read, read load");
     capture_clk(2);
 
@@ -326,9 +327,8 @@ module scan_shift_tb;
       unloaded_word[i] = seen[unload_start + length[chain] - 1 - position][chain] ^ inverted_at(chain, position)
                          ^ end_inverted[chain];
     end
-    expect_word = READ_WORD;
-    $display("note: capture read, %s word %0d, wrote %h, captured %h, unloaded %h", taps.READ_RAM, READ_ADDRESS,
-             READ_WORD, captured_word, unloaded_word);
+    $display("note: capture read, BIST enable register %b, %s word %0d, wrote %h, captured %h, unloaded %h",
+             bist_enable, taps.READ_RAM, READ_ADDRESS, expect_word, captured_word, unloaded_word);
     if (unloaded_word !== expect_word) begin
       complain($sformatf("capture read: %s.dout unloaded %h, not %h", taps.READ_RAM, unloaded_word, expect_word));
     end
@@ -487,7 +487,10 @@ module scan_shift_tb;
     end
     check_stream("zeros after the unload", unload_start, seen.size());
 
-    capture_read(seed);
+    capture_read(seed, READ_WORD, 1'b0);
+    // A pattern may load the BIST enable register with 1. The macros must then still see A_BIST_EN low and
+    // serve the capture on their functional port, which release 1.2's layout does not.
+    if (taps.BIST_EN_RULE_FAILS) capture_read(seed, ~READ_WORD, 1'b1);
     check_hold();
 
     $display("note: %0d macro clock edges broke the datasheet's BIST_EN rule", bist_rule_breaks);

@@ -354,9 +354,11 @@ a review of release 1.3's change to ``A_BIST_EN``.
    * - R35
      - In scan capture (``test_mode`` 01, ``scan_en`` low) the BIST enable
        register holds what the chain loaded, so ``A_BIST_EN`` of all 13
-       macros can change in a capture cycle next to an access. The scan check
-       on release 1.2's final netlist counts 13 such macro clock edges, which
-       the macro datasheet forbids, and the integration notes left it to the
+       macros can change in a capture cycle next to an access, which the
+       macro datasheet forbids. With a capture whose load sets the register to
+       1, the scan check on release 1.2's final netlist counts 28 macro clock
+       edges with an access next to such a change, and the word written in
+       that capture is not read back. The integration notes left it to the
        patterns to load a 0.
      - medium
      - ``A_BIST_EN`` follows the register only in memory BIST mode. Release
@@ -384,6 +386,47 @@ a review of release 1.3's change to ``A_BIST_EN``.
      - The records say that their tables can't be repeated from the
        repository.
      - run records "Release 1.2"
+   * - R39
+     - The scan check started every macro's last ``A_BIST_EN`` sample as
+       unknown and counted 13 breaks of the rule at the first shift edge on
+       any netlist, so it failed on release 1.3's correct netlist, and the 13
+       it counted on release 1.2 were that artifact. None of its patterns
+       loaded a 1 into the BIST enable register next to an access, so it could
+       not tell R35's fault from its fix.
+     - high
+     - Counting starts once the pin is known. A second capture read loads the
+       register with 1 and must read its word back with no break. Release
+       1.2's level leaves that capture out and only counts.
+     - scan check: 28 breaks and a lost word on release 1.2's netlist, none on
+       release 1.3's
+   * - R40
+     - The macros' timing views hold no check on ``A_BIST_EN``, so sign-off
+       times no path to it in any mode. The BIST sequence relies on its edges
+       reaching all 13 macros within the idle cycle around them.
+     - low
+     - An own check times every ``A_BIST_EN`` in BIST mode at the slow corner
+       on sign-off's wires against one clk period less the setup uncertainty.
+     - bist-enable check at both levels
+   * - R41
+     - The integration notes still told pattern writers to load the BIST
+       enable register with 0.
+     - low
+     - The notes say that from release 1.3 on ``A_BIST_EN`` stays low outside
+       BIST mode, and keep the rule for release 1.2.
+     - integration notes, section SRAMs in scan
+
+The review of release 1.3's change worked its cases on the ECO's final
+netlist and found the change itself sound. The gate's inputs are the enable
+register and the decode ``test_mode`` = 10 from the two pads, and its output
+reaches only buffers and the 13 pins. In a BIST run on the netlist the enable
+rose and fell 52 times across the macros with no access in the cycle on either
+side, and a second run with ``scan_en`` high also passed. Mode 11, each reset
+alone and ``test_mode`` stepped through 01, 00 and 10 under ``rst_n`` left
+``A_BIST_EN`` low outside mode 10 and never unknown after reset. The ECO
+delays the enable at the farthest macro (``u_cbuf.u_bank[0].u_ram[0]``) by
+3 ps, to 5.081 ns at the slow corner. The netlist's function of the pins
+equals the patched RTL's for all eight codes of ``test_mode`` and ``scan_en``
+by its structure, which sign-off's equivalence checks then prove.
 
 The review also recomputed and found sound the pad and supply counts (58 + 12 +
 8 = 78, each side within its row), the memory capacities, the macro area and

@@ -477,9 +477,11 @@ register takes the word at the second. The project's scan check writes a word
 through the quantizer's port in one capture and reads it back in the next.
 
 The array contents are unknown at power-up, so a pattern that reads a word
-must write it first. Patterns that access a macro should load the BIST enable
-register of the test access controller with 0, because the macro datasheet
-forbids an access in the cycle before or after a change of ``A_BIST_EN``.
+must write it first. From release 1.3 on, ``A_BIST_EN`` is low on every macro
+outside memory BIST mode, whatever the chains load into the BIST enable
+register of the test access controller, so a capture never changes it. The
+macro datasheet forbids an access in the cycle before or after such a change.
+On release 1.2, patterns that access a macro must load that register with 0.
 
 Memory BIST
 -----------
@@ -510,6 +512,7 @@ Spare cells
 ===========
 
 Release 1.2 carries 126 groups of spare cells for a later metal-only change.
+Release 1.3's change used none of them, so all 126 groups are still free.
 They are spread evenly over the core on a grid of 12 by 12 points about 191 um
 apart (the points on the SRAMs and blockages left out), and a group is added
 wherever a row is still out of reach, which no row was in release 1.2. Every

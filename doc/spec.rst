@@ -821,8 +821,9 @@ other mode ``A_BIST_EN`` is low on all thirteen macros, so neither a capture
 cycle nor function can change it. Up to release 1.2 it followed the register
 whenever ``scan_en`` was low, and a capture cycle could then change it next to
 an access. A chain that loaded a 1 into the register raised ``A_BIST_EN`` as
-soon as ``scan_en`` fell, and the scan check on release 1.2's final netlist
-counts 13 macro clock edges with an access next to such a change.
+soon as ``scan_en`` fell, and with such a load the scan check on release 1.2's
+final netlist counts 28 macro clock edges with an access next to a change,
+and the capture's write goes to no word.
 
 Release 1.3 makes the change as a metal-only ECO on release 1.2's final
 layout. Synthesis had merged the thirteen wrappers' enables into one AND gate
@@ -841,7 +842,10 @@ The BIST sequence does not change. ``test_mode`` changes only while ``rst_n``
 is low, and ``rst_n`` clears the register, so the decode is steady whenever the
 register can be 1. In BIST mode the gate passes the register exactly as before,
 with MEN and BIST_MEN low for a cycle on each side of its two edges, and the
-path from the register to the farthest macro keeps its gate and buffers. In
+path from the register to the farthest macro keeps its gate and buffers. The
+macros' timing views hold no check on ``A_BIST_EN``, so the project's own
+check requires each edge to reach every macro within one clk period, less
+the setup uncertainty, at the slow corner. In
 scan shift the scan enable held ``A_BIST_EN`` low before the ECO, and the
 decode holds it low now.
 
