@@ -119,7 +119,7 @@ BIST_SIGNOFF_OUT = build/signoff/$(DESIGN_TOP)_eco
 # SHA-256 of release 1.2's final DEF from its sign-off run make-signoff-7, which the ECO must start from
 RELEASE_12_DEF_SHA256 := 5429701bd8de3348ceb363a83286479b890b017fe7f459b642c0b619a70ccc29
 
-.PHONY: eco-start eco-rtl eco-synth eco-route eco-final eco-gds eco-views eco-picture eco-function eco-checks
+.PHONY: eco-start eco-rtl eco-synth eco-route eco-final eco-gds eco-views eco-picture eco-bench eco-function eco-checks
 
 eco-start: final
 	@echo "$(RELEASE_12_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check --quiet || \
@@ -157,6 +157,10 @@ eco-picture: eco-final
 	 "$(BIST_FINAL)/$(DESIGN_TOP).png $(BIST_FINAL)/$(DESIGN_TOP)_array.png" \
 	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
 
+# Bench on the patched RTL, as CI runs it
+eco-bench: eco-rtl
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_eco
+
 # Bench, coverage and mutants on the patched RTL
 eco-function: eco-rtl
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function_eco
@@ -178,9 +182,9 @@ VIEWS_INPUT ?= $(BUILD)/final
 views: gds
 	@VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR) LAYOUT="$(LAYOUT)" flow/views.sh
 
-# Pinout table from the final DEF, checked against the interface's order
-pinout: final
-	python3 flow/pinout.py --def $(FINAL_DEF) --pad-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+# Pinout table of release 1.3 from the ECO's final DEF, checked against the interface's order
+pinout: eco-final
+	python3 flow/pinout.py --def $(BIST_FINAL)/$(DESIGN_TOP).def --pad-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	 --bondpad-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --interface doc/interface.rst --out doc/pinout.rst
 
 # Placed netlist against the RTL, scan held off
@@ -232,7 +236,7 @@ xprop:
 	@echo "xprop: passed"
 
 # Everything CI runs, in order; make stops at the first failure
-CI_STEPS = model-tests function xprop ci-flow
+CI_STEPS = model-tests function eco-bench xprop ci-flow
 ci:
 	@for tool in $(TOOL_COMMANDS) signoff openroad python3; do \
 	  command -v $$tool >/dev/null || { echo "ci: missing command $$tool"; exit 1; }; \
