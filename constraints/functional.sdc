@@ -47,13 +47,17 @@ set_output_delay -clock ring_clk -max 45.0 [get_ports ring_so]
 set_output_delay -clock ring_clk -min 0.0 [get_ports ring_so]
 
 # Clock domain crossings
+# From clk the crossings start at registers. The reset pins launch on clk only to give their own bound below a
+# start point, and the test pins stay in because the layout flow times them as live inputs on clk.
+set clk_starts [concat [all_registers -clock clk] [get_ports {test_mode[*] scan_en scan_in[0] scan_in[1]}]]
+
 # The three source clocks are asynchronous. Every crossing goes through a synchronizer, a Gray pointer or a
 # held word behind a synchronized flag, so we bound its wire and logic delay to the faster clock's period and
 # drop its hold check. Nothing crosses from the ring to the host link.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks {hst_clk ring_clk}]
+set_max_delay -ignore_clock_latency 8.333 -from $clk_starts -to [get_clocks {hst_clk ring_clk}]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks {hst_clk ring_clk}] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks hst_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks {hst_clk ring_clk}]
+set_false_path -hold -from $clk_starts -to [get_clocks {hst_clk ring_clk}]
 set_false_path -hold -from [get_clocks {hst_clk ring_clk}] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hst_clk] -to [get_clocks ring_clk]
 

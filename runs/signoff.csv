@@ -17,7 +17,7 @@ pherkad_jxr,bench_text_nonzero_fraction,0.1013
 pherkad_jxr,cell_area_um2,1.29367e+06
 pherkad_jxr,core_area_um2,5.23499e+06
 pherkad_jxr,die_area_um2,9.03002e+06
-pherkad_jxr,excepted_endpoints,43554
+pherkad_jxr,excepted_endpoints,41436
 pherkad_jxr,exceptions,30
 pherkad_jxr,hold_slack_ns,0.095072
 pherkad_jxr,max_delays_ns,58.333
