@@ -849,6 +849,90 @@ the setup uncertainty, at the slow corner. In
 scan shift the scan enable held ``A_BIST_EN`` low before the ECO, and the
 decode holds it low now.
 
+Timing exceptions
+-----------------
+
+Sign-off times the four modes with their own constraints. Functional, capture
+and BIST share the clocks, port delays and exceptions of the functional
+periods, and scan shift has its own. The reset pins get a zero input delay on
+clk only as a start point for their bound, so the crossing bound from clk
+starts at registers and leaves the reset pins' paths to their own row.
+
+The table gives every exception with the endpoints that it covers, as the
+timer reports them at the slow corner on release 1.2's routed layout, the one
+signed off in run make-signoff-7 (commit 1cc94a4). A bound and the hold or
+removal exception beside it cover the same endpoints and share a row. For a
+case analysis the count is that of the endpoints whose worst path changes when
+that line alone is left out. Sign-off counts 30 exceptions (12 path exceptions
+and 18 case analyses) and, adding up each path exception's endpoints in each
+mode, 41,436 excepted endpoints against 110,846 timed ones.
+
+==================== ================ ====================================== ==========================================
+Exception            Value and modes  Endpoints                              Why the set is right
+==================== ================ ====================================== ==========================================
+Crossings from clk   8.333 ns bound,  25 (15 in bist, where the code port is Listed crossing schemes, which sign-off's
+                     no hold check,   idle): first stages of the code FIFO's crossing check finds in the netlist: a
+                     in func, capture write pointer (6) and the pixel FIFO's ``jxr_sync`` first stage, or a FIFO word
+                     and bist         read pointer (5) synchronizers, the    that is read only once the synchronized
+                                      code port's 10 output registers, which write pointer shows it written. The bound
+                                      take a code FIFO word, and the ring's  keeps the bits of a Gray pointer within
+                                      synchronizers of ``cfg_ack``,          one period of each other.
+                                      ``cfg_valid`` and BIST done and fail
+Crossings into clk   8.333 ns bound,  86 (60 in bist, where the colour       As above. The pending copy stays still
+                     no hold check,   converter is idle): first stages of    from a ring cycle before ``cfg_req`` rises
+                     in func, capture the pixel FIFO's write pointer (5),    until the synchronized acknowledge.
+                     and bist         the code FIFO's read pointer (6) and
+                                      ``cfg_req`` synchronizers, the colour
+                                      converter's 26 input registers, which
+                                      take a pixel FIFO word, and rate
+                                      control's 48-bit copy of the ring's
+                                      pending configuration
+hst_clk to ring_clk  10 ns bound, no  34: 33 bits of the ring's status       The first discarded strip changes only
+                     hold check, in   synchronizer (sent-strip count in Gray while ``hst_rst_n`` is low and is read
+                     func, capture    code, first discarded strip, overrun)  after its release. The scan input is
+                     and bist         and the scan input of chain 2's first  unused while scan_en is low, but the
+                                      ring_clk flop                          layout flow times scan_en as a live input
+                                                                             and needs the bound.
+Reset pins           8.333 ns bound,  5,758 (3,043 in bist): the reset       Outside mode 01 a pin's rise reaches its
+                     no removal       inputs of 5,401 clk flops (2,686 in    flops only through an AND with its
+                     check, in func,  bist, where the held flush stops the   synchronizer's output, which the low pin
+                     capture and bist clocks of the rest in the quantizer,   clears and which rises two clock edges
+                                      the entropy coder and rate control),   after the release (``jxr_rst``). The pin's
+                                      159 hst_clk and 193 ring_clk flops,    own path therefore only asserts, and the
+                                      the data inputs of the flush and       release is timed from the synchronizer.
+                                      ring-clear synchronizers, and the      The two data inputs are listed crossings.
+                                      pins' 3 bond pads                      In capture the pins are released before
+                                                                             the shift, with the clocks stopped
+                                                                             (integration notes, Scan protocol). The
+                                                                             bond pads need no bound, but leaving them
+                                                                             out changes what the layout flow builds.
+Reset pins in shift  8.333 ns bound,  5,758: as in func                      In mode 01 each pin reaches every flop
+                     no removal                                              directly. The tester releases the pins
+                     check, in shift                                         before the first shift and keeps them high
+                                                                             through it (integration notes, Scan
+                                                                             protocol).
+BIST status          40 ns bound, no  2: done and fail on ``scan_out[0]``    Done and fail are sticky until ``rst_n``,
+                     hold check, in   and ``scan_out[1]``                    and done rises only after the last compare
+                     bist                                                    has come back, so fail is final by then
+                                                                             (``jxr_mbist``). The tester strobes fail
+                                                                             40 ns or more after it sees done
+                                                                             (integration notes, Memory BIST). The
+                                                                             testbench's BIST tests check fail 4 cycles
+                                                                             after done and both pins 200 cycles later.
+``test_mode[1:0]``   00 in func, 01   func 53 (bit 0) and none (bit 1),      test_mode changes only while ``rst_n`` is
+                     in shift and     capture 5,743 and shift 7,713 for each low (interface, Test modes).
+                     capture, 10 in   bit, bist 10,550 and 10,548
+                     bist
+``scan_en``          1 in shift, 0 in shift 1,970, capture 1,406, none in    Outside mode 01 the test access controller
+                     the other modes  func and bist                          gates scan_en with the mode. In capture
+                                                                             the tester holds it low through the
+                                                                             capture pulses.
+``scan_in[2:0]``     0 in func and    none                                   scan_in reaches only the scan inputs of
+                     bist                                                    the chains' first flops, which are unused
+                                                                             while scan_en is low, so its value does
+                                                                             not matter.
+==================== ================ ====================================== ==========================================
+
 Floorplan
 =========
 
