@@ -42,6 +42,7 @@ release-1.2         1cc94a4 release    +0.106    0         +0.095    0        0 
 extra-drc-1.2       1cc94a4 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-7's GDS
 repair-trace        1cc94a4 trace [8]  \-        \-        \-        \-       \-    timing repair cells 6,554 to 8,956 traced by stage and class
 repair-causes       2c43cfb placement  \-        \-        \-        \-       \-    placed again without the limit, on 1.1's outline, and both
+exception-cover     8148fd4 timing [9] +0.106    0         +0.095    \-       \-    make-signoff-7's layout, crossing bound from clk registers
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -69,6 +70,9 @@ one fix alone, on four threads; their commits are those of their own branch.
 counted in each stage's database and classed by what they drive, with the
 layout tool and scripts written for the run.
 
+[9] Sign-off's sdc, constrained, exceptions and slack checks alone on
+make-signoff-7's layout, on four threads.
+
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
 sign-off deck's density markers; the router's checker found none.
@@ -90,6 +94,7 @@ Records
   extra-drc-1.2, repair-trace, repair-causes)
 - Read mux select on the 1.2 outline (read-mux-select)
 - Scan chains by clock leaf (scan-by-leaf)
+- Timing exceptions on release 1.2's layout (exception-cover)
 
 RTL freeze
 ----------
