@@ -845,9 +845,8 @@ with MEN and BIST_MEN low for a cycle on each side of its two edges, and the
 path from the register to the farthest macro keeps its gate and buffers. The
 macros' timing views hold no check on ``A_BIST_EN``, so the project's own
 check requires each edge to reach every macro within one clk period, less
-the setup uncertainty, at the slow corner. In
-scan shift the scan enable held ``A_BIST_EN`` low before the ECO, and the
-decode holds it low now.
+the setup uncertainty, at the slow corner. In scan shift the scan enable held
+``A_BIST_EN`` low before the ECO, and the decode holds it low now.
 
 Timing exceptions
 -----------------

@@ -42,7 +42,7 @@ release-1.2         1cc94a4 release    +0.106    0         +0.095    0        0 
 extra-drc-1.2       1cc94a4 DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-7's GDS
 repair-trace        1cc94a4 trace [8]  \-        \-        \-        \-       \-    timing repair cells 6,554 to 8,956 traced by stage and class
 repair-causes       2c43cfb placement  \-        \-        \-        \-       \-    placed again without the limit, on 1.1's outline, and both
-exception-cover     8148fd4 timing [9] +0.106    0         +0.095    \-       \-    make-signoff-7's layout, crossing bound from clk registers
+exception-cover     0eb8685 timing [9] +0.106    0         +0.095    \-       \-    make-signoff-7's layout, crossing bound from clk registers
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by

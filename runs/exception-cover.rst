@@ -20,7 +20,7 @@ synchronizer, and 353 of 368 in bist::
     covers  set_max_delay  constraints/functional.sdc:65  5758
 
 The reset bound names the pins, so it governs those paths, and both bounds are
-8.333 ns. Commit 8148fd4 starts the crossing bound at the clk registers and
+8.333 ns. Commit 0eb8685 starts the crossing bound at the clk registers and
 the test pins. The test pins stay in because the layout flow times them as
 live inputs on clk, and 1,201 of its paths from ``test_mode`` and ``scan_en``
 into the other domains would otherwise lose the bound.
