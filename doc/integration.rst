@@ -361,6 +361,10 @@ the status bit overrun. The strips that follow are then wrong until the next
 Production test
 ===============
 
+This section holds for release 1.3. It differs from release 1.2 only in what
+the macros see of the BIST enable register in scan capture (section SRAMs in
+scan).
+
 Test pins and modes
 -------------------
 
@@ -412,8 +416,8 @@ Chain In             Out             Clocks                Flops
                                      ring_clk
 ===== ============== =============== ===================== ======
 
-The lengths are those of release 1.1's layout, run make-signoff-4 (commit
-a1a9672), the same as release 1.0's. They follow the layout, and a new layout
+The lengths are those of every release so far, and the scan check finds them
+on release 1.3's final netlist too. They follow the layout, and a new layout
 reports its own in the logs of the placement and clock tree steps. The chain
 order must be taken from the final netlist. The layout's repair may put an
 inverter in a link, so a bit can come out of ``scan_out`` inverted, and the
@@ -561,10 +565,10 @@ Known limitations
 This list stands as of the release. The status table in the project's README
 (section Status) is kept current and takes precedence.
 
-* Release 1.1 is the layout of run make-signoff-6 (commit 2efa007), signed
-  off by ``make signoff`` and by ``signoff run --release`` (run
-  release-1.1b). The kit's extra DRC rules are run apart by ``make
-  extra-drc``.
+* Release 1.3 is release 1.2's layout (run make-signoff-7, commit 1cc94a4)
+  with one metal-only change, built and signed off with it by ``make
+  signoff`` (the project's README, section Status, gives the run). The kit's
+  extra DRC rules are run apart by ``make extra-drc``.
 * The design holds 50,621 cells after synthesis, above the plan's 31,000
   and below the specification's limit of 62,000. The routed layout places
   66,591 cells, spare cells and ties included, decap and fill aside.
