@@ -353,6 +353,16 @@ em:
 	 --cell-lef $(CELL_LEFS) --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
 	 > $(CHECKS)/em.log 2>&1; status=$$?; cat $(CHECKS)/em.log; exit $$status
 
+# Reset releases of jxr_rst only on an edge of their own clock outside scan mode, by k-induction, outside CI.
+# RESET_PROOF_CONTROL=1 proves the same in scan mode, where the pins act directly, so that run must fail.
+.PHONY: reset-proof
+reset-proof:
+	@mkdir -p $(CHECKS)
+	@task=$(if $(filter 1,$(RESET_PROOF_CONTROL)),control,modes); \
+	 sby -f -d $(CHECKS)/reset_proof_$$task checks/reset_release.sby $$task > $(CHECKS)/reset_proof_$$task.log 2>&1; \
+	 status=$$?; grep -E "summary|DONE" $(CHECKS)/reset_proof_$$task.log | tail -n 4; \
+	 [ $$status -eq 0 ] || { echo "reset-proof: $$task failed"; exit 1; }; echo "reset-proof: $$task passed"
+
 # Release 1.1's clock gating proved against release 1.0, outside CI. GATING_CONTROL=1 holds scan_en high in
 # the new release, which opens every gate, so that run must fail.
 .PHONY: gating-proof

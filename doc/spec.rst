@@ -899,9 +899,12 @@ Reset pins           8.333 ns bound,  5,758 (3,043 in bist): the reset       Out
                                       the entropy coder and rate control),   after the release (``jxr_rst``). The pin's
                                       159 hst_clk and 193 ring_clk flops,    own path therefore only asserts, and the
                                       the data inputs of the flush and       release is timed from the synchronizer.
-                                      ring-clear synchronizers, and the      The two data inputs are listed crossings.
-                                      pins' 3 bond pads                      In capture the pins are released before
-                                                                             the shift, with the clocks stopped
+                                      ring-clear synchronizers, and the      ``make reset-proof`` proves that by
+                                      pins' 3 bond pads                      k-induction outside mode 01, and its
+                                                                             control run in mode 01 fails. The two
+                                                                             data inputs are listed crossings. In
+                                                                             capture the pins are released before the
+                                                                             shift, with the clocks stopped
                                                                              (integration notes, Scan protocol). The
                                                                              bond pads need no bound, but leaving them
                                                                              out changes what the layout flow builds.
