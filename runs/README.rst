@@ -43,6 +43,9 @@ extra-drc-1.2       1cc94a4 DRC [4]    \-        \-        \-        \-       0 
 repair-trace        1cc94a4 trace [8]  \-        \-        \-        \-       \-    timing repair cells 6,554 to 8,956 traced by stage and class
 repair-causes       2c43cfb placement  \-        \-        \-        \-       \-    placed again without the limit, on 1.1's outline, and both
 exception-cover     0eb8685 timing [9] +0.106    0         +0.095    \-       \-    make-signoff-7's layout, crossing bound from clk registers
+eco-1.3a            d2c9aa6 ECO [10]   \-        \-        \-        \-       0     make-signoff-7's final database, both nets routed anew: 5 nets
+eco-1.3b            d2c9aa6 ECO [10]   +0.104    0         +0.095    \-       0     the decode's wire kept: 3 nets, no cell added, moved or removed
+scan-bist-en        906e517 scan [11]  \-        \-        \-        \-       \-    28 breaks and a lost word on 1.2's netlist, none on 1.3's
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -73,6 +76,14 @@ layout tool and scripts written for the run.
 [9] Sign-off's sdc, constrained, exceptions and slack checks alone on
 make-signoff-7's layout, on four threads.
 
+[10] ``eco/bist_enable.tcl`` and the final stage on make-signoff-7's final
+database. Run eco-1.3a used a first version of the script that took the
+decode's wire off too. The slack is the flow's own after the final stage, and
+the DRC count the router's.
+
+[11] The scan check on the final netlists of make-signoff-7 and eco-1.3b, on
+four threads.
+
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
 sign-off deck's density markers; the router's checker found none.
@@ -95,12 +106,14 @@ Records
 - Read mux select on the 1.2 outline (read-mux-select)
 - Scan chains by clock leaf (scan-by-leaf)
 - Timing exceptions on release 1.2's layout (exception-cover)
+- Release 1.3: A_BIST_EN held low outside memory BIST (eco-1.3a, eco-1.3b,
+  scan-bist-en, make-signoff-8)
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 1aef82b (a register for BIST done, called for by
-the crossing search). Four changes followed, each with its reason, and bench,
+the crossing search). Five changes followed, each with its reason, and bench,
 coverage, mutants and equivalence were run again after them:
 
 ======= ==================================================== =====================================
@@ -111,6 +124,8 @@ c59f093 SRAM selects and enables held low in scan shift      design review R19
 ebad092 register clock gating in the quantizer, adaptive     power goal of release 1.1, design
         scan, entropy coder, rate control and pass one       review R23 to R27
 8556985 rate control's configuration copy back on its mux    bench, random-start run
+d2c9aa6 ``A_BIST_EN`` low outside memory BIST mode, as       design review R35, release 1.3
+        ``eco/bist_enable.patch`` on a copy of the RTL
 ======= ==================================================== =====================================
 
 The die and core outline are frozen with the RTL (commit 6226202).
