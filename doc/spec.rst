@@ -855,11 +855,14 @@ Sign-off times the four modes with their own constraints. Functional, capture
 and BIST share the clocks, port delays and exceptions of the functional
 periods, and scan shift has its own. The reset pins get a zero input delay on
 clk only as a start point for their bound, so the crossing bound from clk
-starts at registers and leaves the reset pins' paths to their own row.
+starts at the clk registers and leaves the reset pins' paths to their own row.
+It also starts at the test pins, because the layout flow times them as live
+inputs on clk.
 
 The table gives every exception with the endpoints that it covers, as the
 timer reports them at the slow corner on release 1.2's routed layout, the one
-signed off in run make-signoff-7 (commit 1cc94a4). A bound and the hold or
+signed off in run make-signoff-7 (commit 1cc94a4), with the constraints of run
+exception-cover. A bound and the hold or
 removal exception beside it cover the same endpoints and share a row. For a
 case analysis the count is that of the endpoints whose worst path changes when
 that line alone is left out. Sign-off counts 30 exceptions (12 path exceptions
