@@ -418,9 +418,9 @@ a review of release 1.3's change to ``A_BIST_EN``.
 The review of release 1.3's change worked its cases on the ECO's final
 netlist and found the change itself sound. The gate's inputs are the enable
 register and the decode ``test_mode`` = 10 from the two pads, and its output
-reaches only buffers and the 13 pins. In a BIST run on the netlist the enable
-rose and fell 52 times across the macros with no access in the cycle on either
-side, and a second run with ``scan_en`` high also passed. Mode 11, each reset
+reaches only buffers and the 13 pins. In BIST runs on the netlist the enable
+changed 52 times across the macros, never with an access in the cycle on
+either side, and a run with ``scan_en`` high also passed. Mode 11, each reset
 alone and ``test_mode`` stepped through 01, 00 and 10 under ``rst_n`` left
 ``A_BIST_EN`` low outside mode 10 and never unknown after reset. The ECO
 delays the enable at the farthest macro (``u_cbuf.u_bank[0].u_ram[0]``) by
