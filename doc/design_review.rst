@@ -372,7 +372,9 @@ a review of release 1.3's change to ``A_BIST_EN``.
      - low
      - A table in the specification gives each exception, its modes, the
        endpoints it covers on the released layout and why that set is right.
-     - specification, section Timing exceptions; sign-off exceptions check
+       The crossing bound from clk had also covered 353 reset-pin endpoints
+       in the other domains and now starts at the clk registers.
+     - specification, section Timing exceptions; run exception-cover
    * - R37
      - Sign-off extracts the final DEF, which has no metal fill, so the
        coupling of the fill that the GDS adds is in no timing run.
