@@ -79,3 +79,11 @@ the 13 edges in BIST mode at the slow corner against one clk period less the
 worst is ``u_cbuf.u_bank[0].u_ram[0]``, reached at 5.081 ns with 4.955 ns to
 spare. With ``BIST_ENABLE_UNCERTAINTY=6`` it fails at 9 of the 13 macros, as
 it must.
+
+``make eco-start`` holds the ECO to the database that release 1.2 signed off:
+it compares the SHA-256 of release 1.2's final DEF with that of run
+make-signoff-7 and stops the ECO's build where they differ. Given a copy of
+the DEF with one byte changed in its design name, it failed::
+
+    sha256sum: WARNING: 1 computed checksum did NOT match
+    eco-start: /tmp/bad_release12.def is not release 1.2's final DEF
