@@ -10,6 +10,10 @@ import sys
 
 CORNERS = {"setup": ("max", "slow_1p08V_125C"), "hold": ("min", "fast_1p32V_m40C")}
 
+# Sign-off writes each exception's start points into one field, and the crossing bound's list of clk registers
+# runs past the csv module's default limit of 128 kB.
+csv.field_size_limit(sys.maxsize)
+
 
 def signoff_slacks(out, mode, kind):
     delay, corner = CORNERS[kind]
