@@ -2,6 +2,103 @@
 Pherkad-JXR release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 of Pherkad-JXR is release 1.2's chip with one metal-only change.
+Every SRAM's ``A_BIST_EN`` now follows the BIST enable register in memory BIST
+mode only, so a scan capture can no longer change it next to an access, which
+the macro datasheet forbids (design review R35). The change is an ECO on
+release 1.2's final layout. It moves the second input of the AND gate that
+drives all 13 pins from the internal scan enable to the BIST mode decode,
+uses no spare cell, adds, removes or moves no cell, and routes three nets
+again. Release 1.2's RTL, scripts and layout stay as they are, and ``make``
+builds that layout byte for byte as it was signed off. The RTL change is
+``eco/bist_enable.patch``, which make applies to a copy of the RTL, and the
+layout change is ``eco/bist_enable.tcl``. The testbench, vectors, limits,
+pinout and pads are those of release 1.2.
+
+``make signoff THREADS=8`` in a fresh clone of commit 451b8a2 built both levels
+from an empty build folder in 263 minutes (run make-signoff-8). Release
+1.2's final DEF came out byte for byte that of run make-signoff-7 and its GDS
+the same shape for shape, and its sign-off gave SIGNOFF PASS (28
+passed). The ECO's sign-off, with the locked ECO limits and the ``[frozen]``
+table against release 1.2's final DEF, gave SIGNOFF PASS (29
+passed), with nothing in ``signoff/pending``. The read-back of every hand-off
+view and the project's own checks passed at both levels, but for the
+correlation of the flow's slack with sign-off's. That script stopped on a
+field of sign-off's timing table longer than it allowed, since the crossing
+bound now lists the clk registers. Commit 118c907 mends it, and it passed on
+the same outputs.
+
+Open in release 1.3
+-------------------
+
+- The release bars of the ECO's configuration (``signoff run --release``)
+  have not run yet, so release 1.2 stays the signed-off release until they
+  pass on make-signoff-8's layout.
+- The fill is in no timing run, since sign-off extracts the DEF (R37). That is
+  left for a later release.
+- The crossing bound from clk lists every clk register now, and the test pins
+  with them, because the frozen layout flow reads the same constraints. The
+  hand-off views' constraints grow from about 15 kB to 1.6 MB.
+- As in release 1.2, dynamic drop is not analysed, about 820 register-logic
+  repair cells are explained only as far as placement, the gating proof of the
+  quantizer is bounded at 15 cycles from reset, control mutants 93 and 94
+  survive, and the spare flops are not on the scan chains.
+
+What changed
+------------
+
+- ``A_BIST_EN`` is low outside memory BIST mode (the specification, section
+  Modes and test; R35). In the RTL the test access controller gives the
+  wrappers its register ANDed with the mode decode, as a patch on a copy.
+- The scan check counts breaks of the BIST_EN rule only once the pin is
+  known, and at release 1.3's level adds a capture with the BIST enable
+  register at 1 that must read its word back with no break (R39). On release
+  1.2's netlist that capture finds 28 breaks and a lost word.
+- ``make bist-enable`` times every ``A_BIST_EN`` in BIST mode, which sign-off
+  does not, since the macros' views hold no check on it (R40).
+- The specification lists every timing exception with the endpoints that it
+  covers, and the crossing bound from clk starts at the clk registers and the
+  test pins, so that it no longer also covers the reset pins' paths (R36).
+- ``make reset-proof`` proves the reset release that the reset pins' dropped
+  removal checks rest on.
+- The records of runs repair-trace and repair-causes say that their tables
+  can't be repeated from the repository (R38).
+- CI runs the testbench on the patched RTL too, and ``make signoff`` builds and
+  signs off both levels.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Both columns come from run make-signoff-8. Release 1.2's column is its level of
+that run, whose layout is make-signoff-7's byte for byte. Slack is sign-off's,
+the port registers' spread is the clock-tree check's at the slow and fast
+corners, the ``A_BIST_EN`` edges are the scan check's with the BIST enable
+register loaded with 1, and its slack is that of ``make bist-enable``.
+
+===================================== ====================== ====================
+Figure                                1.2 (make-signoff-8)   1.3 (make-signoff-8)
+===================================== ====================== ====================
+Spare cells used                      0                      0
+Cells added, removed, resized, moved  \-                     0, 0, 0, 0
+Nets routed again                     \-                     3
+Wire                                  7,531,402 um           7,531,236 um
+Setup, slow: func, capture, bist      +0.106 ns              +0.106 ns
+Setup, slow: shift                    +1.964 ns              +1.964 ns
+Hold, fast: func, capture, bist       +0.095 ns              +0.095 ns
+Hold, fast: shift                     +0.103 ns              +0.103 ns
+A_BIST_EN edges next to an access     28 (run scan-bist-en)  0
+A_BIST_EN, worst slack in bist        4.958 ns               4.955 ns
+Power                                 69.77 mW               69.77 mW
+Static drop, VDD                      1.85 mV (0.17%)        1.85 mV (0.17%)
+EM, worst at 1.25 times the power     32.2%                  32.2%
+Port registers from the mean          0.110 / 0.043 ns       0.110 / 0.043 ns
+DRC markers, LVS                      0, pass                0, pass
+View read-back checks                 83 passed              83 passed
+===================================== ====================== ====================
+
 Release 1.2
 ===========
 

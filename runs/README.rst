@@ -46,6 +46,8 @@ exception-cover     0eb8685 timing [9] +0.106    0         +0.095    \-       \-
 eco-1.3a            d2c9aa6 ECO [10]   \-        \-        \-        \-       0     make-signoff-7's final database, both nets routed anew: 5 nets
 eco-1.3b            d2c9aa6 ECO [10]   +0.104    0         +0.095    \-       0     the decode's wire kept: 3 nets, no cell added, moved or removed
 scan-bist-en        906e517 scan [11]  \-        \-        \-        \-       \-    28 breaks and a lost word on 1.2's netlist, none on 1.3's
+make-signoff-8      451b8a2 sign-off   +0.106    0         +0.095    0        0     release 1.2's level: make-signoff-7's DEF byte for byte
+make-signoff-8 ECO  451b8a2 sign-off   +0.106    0         +0.095    0        0     release 1.3: 0 cells changed, 3 nets rerouted; correlation check stopped
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by

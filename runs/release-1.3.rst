@@ -87,3 +87,65 @@ the DEF with one byte changed in its design name, it failed::
 
     sha256sum: WARNING: 1 computed checksum did NOT match
     eco-start: /tmp/bad_release12.def is not release 1.2's final DEF
+
+Both levels from a clean checkout (run make-signoff-8)
+------------------------------------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 451b8a2 with an empty
+build folder and took 263 minutes. Release 1.2's level rebuilt the final DEF
+byte for byte (``make eco-start`` compares its SHA-256 with make-signoff-7's)
+and the GDS shape for shape (``make gds-compare``), and its sign-off gave::
+
+    SIGNOFF PASS pherkad_jxr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The ECO's layout was built while that sign-off ran. The ECO's own sign-off,
+with the locked ECO limits, gave::
+
+    SIGNOFF PASS pherkad_jxr_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its frozen check read 0 cells added, 0 removed, 0 resized and 0 moved, and
+3 nets rerouted, against the goals of none and at most three. Equivalence to the
+synthesized patched RTL and the check against that RTL passed, as did the
+bench, coverage and mutants on it. At release 1.2's level the scan check
+counted 0 breaks of the BIST_EN rule without the capture at 1, and at
+release 1.3's it counted 0 with it and read both words back. Every own check passed at both levels but the correlation of the flow's
+slack with sign-off's, which stopped at both::
+
+    _csv.Error: field larger than field limit (131072)
+
+Sign-off's timing table puts each exception's start points into one field,
+and the crossing bound from clk now lists every clk register. Commit 118c907
+lifts the script's limit, and the check then passed on make-signoff-8's
+outputs with a largest gap of 0.003 ns at each level. The release needs a whole
+``make signoff`` at that commit, which has not run yet.
+
+
+Before and after, both from run make-signoff-8:
+
+===================================== ====================== ====================
+Figure                                1.2 (make-signoff-8)   1.3 (make-signoff-8)
+===================================== ====================== ====================
+Spare cells used                      0                      0
+Cells added, removed, resized, moved  \-                     0, 0, 0, 0
+Nets routed again                     \-                     3
+Wire                                  7,531,402 um           7,531,236 um
+Setup, slow: func, capture, bist      +0.106 ns              +0.106 ns
+Setup, slow: shift                    +1.964 ns              +1.964 ns
+Hold, fast: func, capture, bist       +0.095 ns              +0.095 ns
+Hold, fast: shift                     +0.103 ns              +0.103 ns
+A_BIST_EN edges next to an access     28 (run scan-bist-en)  0
+A_BIST_EN, worst slack in bist        4.958 ns               4.955 ns
+Power                                 69.77 mW               69.77 mW
+Static drop, VDD                      1.85 mV (0.17%)        1.85 mV (0.17%)
+EM, worst at 1.25 times the power     32.2%                  32.2%
+Port registers from the mean          0.110 / 0.043 ns       0.110 / 0.043 ns
+DRC markers, LVS                      0, pass                0, pass
+View read-back checks                 83 passed              83 passed
+===================================== ====================== ====================
+
+Not checked
+-----------
+
+The release bars of the ECO's configuration have not run, nor a whole
+``make signoff`` at commit 118c907. The scan and BIST checks on the netlists
+run without delays. The fill of the GDS is in no timing run (R37).
