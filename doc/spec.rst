@@ -862,12 +862,12 @@ inputs on clk.
 The table gives every exception with the endpoints that it covers, as the
 timer reports them at the slow corner on release 1.2's routed layout, the one
 signed off in run make-signoff-7 (commit 1cc94a4), with the constraints of run
-exception-cover. A bound and the hold or
-removal exception beside it cover the same endpoints and share a row. For a
-case analysis the count is that of the endpoints whose worst path changes when
-that line alone is left out. Sign-off counts 30 exceptions (12 path exceptions
-and 18 case analyses) and, adding up each path exception's endpoints in each
-mode, 41,436 excepted endpoints against 110,846 timed ones.
+exception-cover. A bound and the hold or removal exception beside it cover the
+same endpoints and share a row. For a case analysis the count is that of the
+endpoints whose worst path changes when that line alone is left out. Sign-off
+counts 30 exceptions (12 path exceptions and 18 case analyses) and, adding up
+each path exception's endpoints in each mode, 41,436 excepted endpoints
+against 110,846 timed ones.
 
 ==================== ================ ====================================== ==========================================
 Exception            Value and modes  Endpoints                              Why the set is right
