@@ -37,3 +37,7 @@ BIST_NETLIST_SIM = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv 
  checks/bist_netlist_tb.sv -nospecify --top bist_netlist_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
 XPROP_NETLIST = $(SIMULATE) $(addprefix -v ,$(KIT_MODELS)) tb/sram_models.sv $(CHECK_NETLIST) tb/xprop_tb.sv \
  -nospecify --top xprop_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
+
+# Overrun across a skewed hst_rst_n, on the RTL
+RESET_SKEW_SIM = $(SIMULATE) $(RTL_FILES) tb/sram_models.sv checks/reset_skew_tb.sv $(addprefix -v ,$(KIT_MODELS)) \
+ -nospecify --top reset_skew_tb --seed 1 --timescale 1ns/1ps
