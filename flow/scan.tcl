@@ -28,6 +28,14 @@ proc scan_swap {} {
         set plain [[$inst getMaster] getName]
         if {![dict exists $pairs $plain]} continue
         set name [$inst getName]
+        set keep_plain 0
+        foreach pattern $::env(SCAN_PLAIN_FLOPS) {
+            if {[string match $pattern $name]} { set keep_plain 1 }
+        }
+        if {$keep_plain} {
+            puts "scan: $name stays off the chains"
+            continue
+        }
         set connections {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { lappend connections [[$iterm getMTerm] getName] [$iterm getNet] }

@@ -47,6 +47,8 @@ setting MANUFACTURING_GRID 0.005
 setting SCAN_FLOPS {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 setting SCAN_LOCKUP_CELL sg13g2_dllrq_1
 setting SCAN_COLUMN_WIDTH 60
+# The macros' BIST enable must hold still through shift and capture, so its flop stays off the chains.
+setting SCAN_PLAIN_FLOPS {u_core.u_tac.macro_bist_en*}
 
 # Power grid
 setting PDN_RING_WIDTH 10.0
