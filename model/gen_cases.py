@@ -238,6 +238,29 @@ def halftone_rows(lines, seed):
     return rows
 
 
+# Halftone within the pass-two rate
+
+PEAK_STRIPS = 5
+PORT_BITS_PER_PIXEL = 9.0
+
+
+def full_rate_qp(strips):
+    """Finest QP that, in all four sets, keeps every MB of the strips at 384 cycles and each strip within
+    PORT_BITS_PER_PIXEL."""
+    mbs = [arrays for pixels in strips for arrays in model.encode_strip(pixels, FINEST, 0).pass_one]
+    for qp in range(256):
+        # Nonzero counts from the pass-one arrays first, since encoding every QP would take seconds
+        if any(model.mb_cycles(sum(1 for array in arrays for value in array if model.quantize(value, qp)))
+               > model.MB_CYCLES for arrays in mbs):
+            continue
+        config = model.make_config((qp,) * 4, model.DEFAULT_BUDGET)
+        results = model.encode_strips_detail(strips, [config] * len(strips))
+        if all(max(s.cycles) <= model.MB_CYCLES and 8.0 * len(s.data) <= PORT_BITS_PER_PIXEL * model.PIXELS_PER_STRIP
+               for s in results):
+            return qp
+    raise SystemExit("case check failed: no QP keeps the halftone at 384 cycles a macroblock")
+
+
 # Strip with counted nonzeros
 
 def counted_block(generator, count, used):
@@ -415,6 +438,12 @@ def main(argv):
     halftone = strips_from_rows(halftone_rows(32, 303))
     results = write_case(folder, "halftone", halftone, [FINEST] * 2)
     report("halftone", results)
+
+    peak = strips_from_rows(halftone_rows(16 * PEAK_STRIPS, 303))
+    config = model.make_config((full_rate_qp(peak),) * 4, model.DEFAULT_BUDGET)
+    results = write_case(folder, "halftone_peak", peak, [config] * PEAK_STRIPS)
+    report("halftone_peak", results)
+    require(peak[:2] == halftone, "the peak halftone does not begin with the halftone case")
 
     results = write_case(folder, "r5", [r5_strip(404)], [FINEST])
     report("r5", results)
