@@ -93,85 +93,15 @@ FINAL_GDS = $(BUILD)/final/$(DESIGN_TOP).gds
 gds: final
 	@$(STAGE) gds "$(FINAL_DEF) flow/gds.py flow/gds.sh flow/fill.py" "$(FINAL_GDS)" flow/gds.sh
 
-# Both levels: release 1.2's final layout and the ECO's on top of it, each signed off in a whole run recorded in
-# runs/signoff.csv and then put through the project's own checks. The ECO's layout is built while release 1.2's
-# sign-off runs, and release 1.2's checks run beside the ECO's sign-off, so that one sign-off runs at a time.
+# The final layout signed off in a whole run recorded in runs/signoff.csv, and the project's own checks: those of
+# the netlist and layout beside the sign-off run, those that read its results after it
 signoff: gds picture views
 	@status=0; mkdir -p build/signoff; \
-	 $(MAKE) --no-print-directory eco-synth eco-gds eco-picture eco-views > build/signoff/eco_layout.log 2>&1 & layout=$$!; \
+	 $(MAKE) --no-print-directory -k layout-checks THREADS=4 > build/signoff/layout_checks.log 2>&1 & checks=$$!; \
 	 signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out build/signoff/$(DESIGN_TOP) || status=1; \
-	 wait $$layout || status=1; cat build/signoff/eco_layout.log; \
-	 $(MAKE) --no-print-directory -k checks > build/signoff/checks.log 2>&1 & checks=$$!; \
-	 signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) --record --out $(BIST_SIGNOFF_OUT) || status=1; \
-	 wait $$checks || status=1; cat build/signoff/checks.log; \
-	 $(MAKE) --no-print-directory -k eco-checks || status=1; \
+	 wait $$checks || status=1; cat build/signoff/layout_checks.log; \
+	 $(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	 exit $$status
-
-# Release 1.3: a metal-only ECO on release 1.2's final layout, with the RTL change as a patch on a copy
-BIST_BUILD := build/bist_eco
-BIST_PATCH := eco/bist_enable.patch
-BIST_STAGE = BUILD=$(BIST_BUILD) flow/stage.sh
-BIST_RTL_FILES = $(patsubst rtl/%,$(BIST_BUILD)/rtl/%,$(RTL_FILES))
-BIST_SYNTH_NETLIST = $(BIST_BUILD)/synth/$(DESIGN_TOP).v
-BIST_DB = $(BIST_BUILD)/eco/$(DESIGN_TOP).odb
-BIST_FINAL = $(BIST_BUILD)/final
-BIST_SIGNOFF_OUT = build/signoff/$(DESIGN_TOP)_eco
-# SHA-256 of release 1.2's final DEF from its sign-off run make-signoff-7, which the ECO must start from
-RELEASE_12_DEF_SHA256 := 5429701bd8de3348ceb363a83286479b890b017fe7f459b642c0b619a70ccc29
-
-.PHONY: eco-start eco-rtl eco-synth eco-route eco-final eco-gds eco-views eco-picture eco-bench eco-function eco-checks
-
-eco-start: final
-	@echo "$(RELEASE_12_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check --quiet || \
-	 { echo "eco-start: $(FINAL_DEF) is not release 1.2's final DEF"; exit 1; }
-	@echo "eco-start: $(FINAL_DEF) is release 1.2's final DEF"
-
-eco-rtl:
-	@$(BIST_STAGE) rtl "$(RTL_FILES) design.json $(BIST_PATCH) eco/apply.sh" "$(BIST_BUILD)/design.json $(BIST_RTL_FILES)" \
-	 eco/apply.sh $(BIST_PATCH) $(BIST_BUILD)
-
-# The patched copy synthesized again, as the netlist that the ECO's layout is proved equal to
-eco-synth: eco-rtl
-	@SYNTH_DIR=$(CURDIR)/$(BIST_BUILD)/synth DONT_USE_CELLS="$(SYNTH_DONT_USE)" RTL_FILES="$(BIST_RTL_FILES)" \
-	 $(BIST_STAGE) synth "$(BIST_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk" "$(BIST_SYNTH_NETLIST)" $(SYNTHESIZE)
-
-eco-route: eco-start
-	@ECO_BUILD=$(CURDIR)/$(BIST_BUILD) $(BIST_STAGE) eco "$(FINAL_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) eco/bist_enable.tcl" \
-	 "$(BIST_DB)" $(LAYOUT) eco/bist_enable.tcl
-
-eco-final: eco-route
-	@FLOW_BUILD=$(CURDIR)/$(BIST_BUILD) FINAL_FROM=eco $(BIST_STAGE) final \
-	 "$(BIST_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl)" \
-	 "$(BIST_FINAL)/$(DESIGN_TOP).odb $(BIST_FINAL)/$(DESIGN_TOP).def $(BIST_FINAL)/$(DESIGN_TOP).v" $(LAYOUT) flow/final.tcl
-
-eco-gds: eco-final
-	@GDS_DIR=$(BIST_FINAL) $(BIST_STAGE) gds "$(BIST_FINAL)/$(DESIGN_TOP).def flow/gds.py flow/gds.sh flow/fill.py" \
-	 "$(BIST_FINAL)/$(DESIGN_TOP).gds" flow/gds.sh
-
-eco-views: eco-gds
-	@VIEWS_INPUT=$(BIST_FINAL) VIEWS_DIR=$(BIST_BUILD)/views LAYOUT="$(LAYOUT)" flow/views.sh
-
-eco-picture: eco-final
-	@FLOW_BUILD=$(CURDIR)/$(BIST_BUILD) $(BIST_STAGE) picture \
-	 "$(BIST_FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl flow/lefs.tcl" \
-	 "$(BIST_FINAL)/$(DESIGN_TOP).png $(BIST_FINAL)/$(DESIGN_TOP)_array.png" \
-	 env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl
-
-# Bench on the patched RTL, as CI runs it
-eco-bench: eco-rtl
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_eco
-
-# Bench, coverage and mutants on the patched RTL
-eco-function: eco-rtl
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function_eco
-
-# The project's own checks on the ECO's netlist and layout. Its floorplan and scan targets are release 1.2's,
-# since the ECO moves no cell. An access next to a change of A_BIST_EN fails the scan check here.
-eco-checks:
-	@$(MAKE) --no-print-directory -k scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation power-window \
-	 drop-maps CHECKS=build/checks_eco CHECK_NETLIST=$(BIST_FINAL)/$(DESIGN_TOP).v CHECK_DEF=$(BIST_FINAL)/$(DESIGN_TOP).def \
-	 SIGNOFF_OUT=$(BIST_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/$(DESIGN_TOP)_eco.toml \
-	 ENDPOINTS=$(BIST_FINAL)/reports/endpoints.tsv SCAN_BIST_EN_RULE=fail
 
 # Hand-off views of the final layout, each read back
 VIEWS_DIR ?= $(BUILD)/views
@@ -182,9 +112,9 @@ VIEWS_INPUT ?= $(BUILD)/final
 views: gds
 	@VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR) LAYOUT="$(LAYOUT)" flow/views.sh
 
-# Pinout table of release 1.3 from the ECO's final DEF, checked against the interface's order
-pinout: eco-final
-	python3 flow/pinout.py --def $(BIST_FINAL)/$(DESIGN_TOP).def --pad-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+# Pinout table from the final DEF, checked against the interface's order
+pinout: final
+	python3 flow/pinout.py --def $(FINAL_DEF) --pad-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	 --bondpad-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --interface doc/interface.rst --out doc/pinout.rst
 
 # Placed netlist against the RTL, scan held off
@@ -236,7 +166,7 @@ xprop:
 	@echo "xprop: passed"
 
 # Everything CI runs, in order; make stops at the first failure
-CI_STEPS = model-tests function eco-bench xprop ci-flow
+CI_STEPS = model-tests function xprop reset-crossings reset-skew ci-flow
 ci:
 	@for tool in $(TOOL_COMMANDS) signoff openroad python3; do \
 	  command -v $$tool >/dev/null || { echo "ci: missing command $$tool"; exit 1; }; \
@@ -255,9 +185,9 @@ SCAN_REPORT ?= $(BUILD)/logs/place.log $(BUILD)/logs/cts.log
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 ENDPOINTS ?= $(BUILD)/final/reports/endpoints.tsv
-# Release 1.2's capture cycles can change A_BIST_EN next to an access, so its scan check leaves out the capture
-# with the BIST enable register at 1 and only counts such edges. eco-checks runs that capture and fails on any.
-SCAN_BIST_EN_RULE ?= count
+# A scan pattern may load the BIST enable register with 1, so the scan check captures that way too and fails on an
+# access next to a change of A_BIST_EN. SCAN_BIST_EN_RULE=count only counts such edges.
+SCAN_BIST_EN_RULE ?= fail
 CLOCK_SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 CLOCK_SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
 BIST_RUNS = "clean" \
@@ -270,9 +200,12 @@ BIST_RUNS = "clean" \
  "qmap +sram_fault=64x64,37,45,1"
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
 
-.PHONY: checks scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation power-window drop-maps
+.PHONY: checks layout-checks signoff-checks scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation \
+ power-window drop-maps
 
-checks: check scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation power-window drop-maps
+checks: layout-checks signoff-checks
+layout-checks: check scan-shift bist-netlist xprop-netlist
+signoff-checks: bist-enable clock-tree em correlation power-window drop-maps
 
 # No control output unknown after reset, on the final netlist
 xprop-netlist:
@@ -381,3 +314,27 @@ gds-compare:
 mutant-proof:
 	@MUTANT_EQUIVALENCE="$(MUTANT_EQUIVALENCE)" python3 checks/mutant_proof.py \
 	 $(if $(filter 1,$(MUTANT_CONTROL)),--out $(CHECKS)/mutant_control --control,--out $(CHECKS)/mutant)
+
+# Registers that sample what a reset clears asynchronously without being cleared by it, on the RTL as Yosys
+# elaborates it. Each must be judged in checks/reset_crossings.toml.
+RESET_CROSSINGS = $(CHECKS)/reset_crossings
+.PHONY: reset-crossings
+reset-crossings:
+	@mkdir -p $(RESET_CROSSINGS)
+	@rm -f $(RESET_CROSSINGS)/design.json
+	@TMPDIR=/tmp yosys -q -l $(RESET_CROSSINGS)/yosys.log -p "read_slang --top $(DESIGN_TOP) \
+	 checks/reset_crossing_cells.sv $(RTL_FILES); proc; flatten; memory_collect; memory_map; opt_clean; \
+	 write_json $(RESET_CROSSINGS)/design.json" || { tail -n 20 $(RESET_CROSSINGS)/yosys.log; \
+	 echo "reset-crossings: elaboration failed"; exit 1; }
+	@python3 checks/reset_crossings.py --json $(RESET_CROSSINGS)/design.json --top $(DESIGN_TOP) \
+	 --judged checks/reset_crossings.toml --report $(RESET_CROSSINGS)/report.txt
+
+# Overrun must stay 0 when hst_rst_n reaches the pixel FIFO's rptr_wclk 0.5 ns before the rest of the link
+.PHONY: reset-skew
+reset-skew:
+	@mkdir -p $(RESET_CROSSINGS)
+	@$(RESET_SKEW_SIM) > $(RESET_CROSSINGS)/reset_skew.log 2>&1; status=$$?; \
+	 grep "^reset-skew:" $(RESET_CROSSINGS)/reset_skew.log; \
+	 [ $$status -eq 0 ] && grep -q "RESET SKEW PASS" $(RESET_CROSSINGS)/reset_skew.log || \
+	 { tail -n 20 $(RESET_CROSSINGS)/reset_skew.log; echo "reset-skew: failed"; exit 1; }
+	@echo "reset-skew: passed"
