@@ -335,12 +335,12 @@ Changing the configuration
 --------------------------
 
 A new configuration can be loaded at any time. It reaches the core within ten
-``ring_clk`` cycles of the load edge and applies from the next strip whose
-first pixel arrives after that, for both passes of that strip. A strip already
-started keeps the configuration it began with. A second load while a transfer
-is still pending is remembered, and the newer shadow registers follow once the
-first transfer ends. A configuration that is overwritten before it could be
-sent is skipped.
+``ring_clk`` cycles of the load edge. It applies, for both passes, from the
+next strip that pass one starts, which can be one whose first pixel has already
+arrived. A strip whose first pixel is sent after the transfer is complete uses
+it or a newer one. A second load while a transfer is still pending is
+remembered, and the newer shadow registers follow once the first transfer ends.
+A configuration that is overwritten before it could be sent is skipped.
 
 Recovering from a link fault
 ----------------------------
@@ -348,7 +348,8 @@ Recovering from a link fault
 After a fault on the host link, the SoC resets its own side and pulses
 ``hst_rst_n`` for at least 80 ns. The chip discards every strip whose last
 byte has not been sent, empties both FIFOs and clears the credits of both
-directions. The SoC then reads the status word through the ring. Its bits 15
+directions. The SoC then reads the status word through the ring, with the load
+edge at least 4 ``ring_clk`` cycles after it asserted ``hst_rst_n``. Its bits 15
 to 0 give the number of the first discarded strip, counted from 0 at
 ``rst_n``, and the SoC sends the strips again from that one. A resent strip is
 coded exactly as the first strip after a reset, so the decoder needs nothing

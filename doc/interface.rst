@@ -133,7 +133,8 @@ Code credits
 
 The SoC returns one credit in each ``hst_clk`` cycle with ``code_credit`` = 1,
 and the chip sends a byte only while it holds a credit. It holds 255 at most,
-and a credit that arrives while it holds 255 is ignored. A credit sampled at
+and a credit that arrives while it holds 255 and sends no byte at that edge is
+ignored. A credit sampled at
 one edge can be spent at the next edge at the earliest. After each reset of the
 host link the chip holds none.
 
@@ -144,7 +145,10 @@ which is before that pulse, and ignores those that come earlier.
 While the chip holds no credit it keeps the next byte. If the SoC holds back
 credits for long, the code FIFO and then the coefficient banks fill, pass one
 stops taking pixels and ``hst_credit`` stops. Nothing is lost, and the chip
-goes on where it stopped when credits return.
+goes on where it stopped when credits return. The banks hold two strips, so
+with no code credit after a reset the chip takes two whole strips and the first
+two pixels of the third, which wait in the colour conversion. It then fills the
+pixel FIFO, and ``hst_credit`` stops after 8,210 credits.
 
 Configuration ring
 ==================
@@ -211,7 +215,10 @@ Bits     Field              Meaning
 33       BIST fail          Memory BIST found a fault, sticky until ``rst_n``
 34       overrun            A pixel was dropped on a full pixel FIFO, sticky until ``rst_n``
 35       transfer pending   A transfer to the core was in progress just before the load
-                            edge (the transfer that this load starts is not counted)
+                            edge (the transfer that this load starts is not counted).
+                            It reads 1 while ``rst_n`` is low and until the core has
+                            taken the configuration that the ring sends after the
+                            release
 36       core configured    The core holds a configuration
 47:37    zero
 63:48    identity           0x4A58
@@ -219,7 +226,11 @@ Bits     Field              Meaning
 
 Fields 31 to 0 and bits 32 to 34 come from other clocks, and the status word
 holds a value that each of them had within the 4 ``ring_clk`` cycles before the
-load edge.
+load edge. A load within 4 ``ring_clk`` cycles after ``hst_rst_n`` or ``rst_n``
+falls may read any value in bits 31 to 0. The ring sees ``rst_n`` and the
+core's need for a configuration through synchronizers, so bit 35 can still read
+0 at a load within 4 ``ring_clk`` cycles after ``rst_n`` falls, or at the third
+to fifth rising edge after ``ring_rst_n`` rises.
 
 Transfer to the core
 --------------------
@@ -239,8 +250,8 @@ and never receives an older one after a newer one, but a configuration that was
 overwritten before it could be sent is skipped.
 
 While the core holds no configuration (after ``rst_n``), the ring sends its
-current shadow as soon as the core is out of reset, and pass one does not start
-a strip before it has one.
+current shadow as soon as both the core and the ring are out of reset, and pass
+one does not start a strip before it has one.
 
 Resets
 ======
@@ -306,6 +317,11 @@ scan_in[2:0]    in     IOPadIn, south                  shift clock   Changes 0 t
 scan_out[2:0]   out    IOPadOut16mA, south             shift clock   Changes 0 to 28 ns after the rising edge
 =============== ====== =============================== ============= ==================================================
 
+The tables give each clock's functional frequency. Each clock may also run
+slower, down to 40% of its frequency. Each reset is then held for the cycle
+counts of the Minimum lengths table in the specification's Resets section in
+every clock that it clears, and the bounds in cycles count that clock's cycles.
+
 In scan shift all clock pads run at 25 MHz (40 ns), and each port has 30% of
 the period each way. The tester strobes ``scan_out`` only in shift, and the
 BIST status only once done is high, so those outputs carry no timing in the
@@ -319,7 +335,7 @@ Mode            test_mode scan_en    Clocks                             scan_out
 =============== ========= ========== ================================== ===================================
 Functional      00 or 11  ignored    Functional periods                 000
 Scan shift      01        1          All clock pads at 40 ns            Chain outputs
-Scan capture    01        0          Functional periods (at speed)      Chain outputs
+Scan capture    01        0          Functional periods (at speed)      000
 Memory BIST     10        ignored    Functional periods                 {0, fail, done}
 =============== ========= ========== ================================== ===================================
 
@@ -382,7 +398,8 @@ Code credits at zero                             The chip keeps the next byte, a
                                                  pixels. Nothing is lost
 A code credit and a byte in the same cycle       The byte spends a credit held before that edge, and the
                                                  new credit counts from it
-A code credit while the chip holds 255           Ignored
+A code credit at an edge that transfers no       Ignored
+byte, while the chip holds 255
 ``hst_rst_n`` while a strip's last bytes wait    The strip is discarded unless its ``code_eos`` byte has
 in the code FIFO                                 already been transferred, and status bits 15 to 0 name it
 BIST entry while a strip is in flight            Entry needs ``rst_n``, which loses the strip as a reset
