@@ -797,9 +797,10 @@ Modes and test
 ==============
 
 The mode comes from ``test_mode[1:0]`` and ``scan_en``, which the interface
-document specifies. All flops are scan flops, in three chains: chains 0 and 1
-in the clk domain, balanced, and chain 2 through the hst_clk domain and then
-the ring_clk domain, with a lockup latch at the change. Chains are stitched by
+document specifies. All flops but the spare cells and the macros' BIST enable
+flop (below) are scan flops, in three chains: chains 0 and 1 in the clk
+domain, balanced, and chain 2 through the hst_clk domain and then the ring_clk
+domain, with a lockup latch at the change. Chains are stitched by
 placement after the first global placement. Once the clock tree is built, each
 chain is ordered again so that the flops of one clock leaf follow each other,
 and no chain ends on a synchronizer's first stage. scan_en gets a buffer tree,
@@ -816,37 +817,25 @@ run). The test access controller holds MEN and BIST_MEN low for a cycle before
 and after BIST_EN changes, as the macro datasheet requires (Operation Tables),
 and keeps the functional units idle in this mode.
 
-The macros see the BIST enable register only in memory BIST mode. In every
-other mode ``A_BIST_EN`` is low on all thirteen macros, so neither a capture
-cycle nor function can change it. Up to release 1.2 it followed the register
-whenever ``scan_en`` was low, and a capture cycle could then change it next to
-an access. A chain that loaded a 1 into the register raised ``A_BIST_EN`` as
-soon as ``scan_en`` fell, and with such a load the scan check on release 1.2's
-final netlist counts 28 macro clock edges with an access next to a change,
-and the capture's write goes to no word.
+All thirteen macros take ``A_BIST_EN`` from one flop of the test access
+controller, the only functional flop that the scan chains leave out. It copies
+the BIST enable register while ``test_mode`` is not 01. In scan mode its input
+is low, so neither shift nor capture can change it, whatever the chains load
+into the register, and the scan check captures with a 1 loaded to show it.
 
-Release 1.3 makes the change as a metal-only ECO on release 1.2's final
-layout. Synthesis had merged the thirteen wrappers' enables into one AND gate
-of the register and the inverted internal scan enable, which drives every
-``A_BIST_EN`` pin through at most four buffers. The ECO moves that gate's
-second input to the BIST mode decode (``test_mode`` = 10), a net that already
-passes 12 um from the gate. No spare cell is used and
-no cell moves. Three nets are routed again: the inverted scan enable, which
-loses the gate's pin, the BIST mode decode, which gains a branch to it, and
-the register's net, whose wire at the gate's other pin makes way. The ECO
-script finds the gate by tracing every macro's ``A_BIST_EN`` back through
-buffers, and the decode by constant propagation of all eight codes of
-``test_mode`` and ``scan_en``.
-
-The BIST sequence does not change. ``test_mode`` changes only while ``rst_n``
-is low, and ``rst_n`` clears the register, so the decode is steady whenever the
-register can be 1. In BIST mode the gate passes the register exactly as before,
-with MEN and BIST_MEN low for a cycle on each side of its two edges, and the
-path from the register to the farthest macro keeps its gate and buffers. The
-macros' timing views hold no check on ``A_BIST_EN``, so the project's own
-check requires each edge to reach every macro within one clk period, less
-the setup uncertainty, at the slow corner. In scan shift the scan enable held
-``A_BIST_EN`` low before the ECO, and the decode holds it low now.
+Memory BIST is left with ``rst_n``, which may fall between any two clk edges
+and during which ``test_mode`` may change in any order. The march's enables
+are cleared by the reset at once, but ``A_BIST_EN`` falls only at a later clk
+edge. The register is cleared synchronously by ``rst_n`` seen through a
+two-flop synchronizer, which has no reset of its own, and the output flop
+follows a cycle later. ``A_BIST_EN`` therefore falls three or four clk edges
+after ``rst_n``, with no access at the edges before and after it, and the
+clocks run during a reset. A change of ``test_mode`` to 01 in the reset reaches
+the output flop at the next clk edge, when the enables are already low. At the
+release the controller waits for the synchronizer before it enters BIST. The
+macros' timing views hold no check on ``A_BIST_EN``, so the project's own check
+requires each edge to reach every macro within one clk period, less the setup
+uncertainty, at the slow corner.
 
 Timing exceptions
 -----------------
