@@ -164,6 +164,7 @@ Its three lifting steps work in place on four variables:
        a += c
 
    T_oddodd(a, b, c, d):
+       b = -b;  c = -c
        d += a;  c -= b
        t1 = d >> 1;  t2 = c >> 1
        a -= t1;  b += t2

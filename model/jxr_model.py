@@ -149,6 +149,8 @@ def t_odd(a, b, c, d):
 
 
 def t_oddodd(a, b, c, d):
+    b = -b
+    c = -c
     d += a
     c -= b
     t1 = d >> 1
@@ -199,7 +201,7 @@ def inverse_t_oddodd(a, b, c, d):
     b -= t2
     d -= a
     c += b
-    return a, b, c, d
+    return a, -b, -c, d
 
 
 FCT_FIRST = ((0, 3, 12, 15), (5, 6, 9, 10), (1, 2, 13, 14), (4, 7, 8, 11))

@@ -1,5 +1,6 @@
 """Checks of the reference model and its decoder (python3 -m unittest in model/)."""
 
+import itertools
 import random
 import unittest
 
@@ -64,6 +65,66 @@ def photo_strip(seed):
     return model.raster_to_link(rows)
 
 
+def standard_odd_odd(a, b, c, d):
+    """The standard's odd-odd step, written out apart from the model."""
+    b, c = -b, -c
+    d += a
+    c -= b
+    half_d, half_c = d >> 1, c >> 1
+    a -= half_d
+    b += half_c
+    a += (3 * b + 4) >> 3
+    b -= (3 * a + 3) >> 2
+    a += (3 * b + 3) >> 3
+    b -= half_c
+    a += half_d
+    c += b
+    d -= a
+    return a, b, c, d
+
+
+def standard_inverse_odd_odd(a, b, c, d):
+    d += a
+    c -= b
+    half_d, half_c = d >> 1, c >> 1
+    a -= half_d
+    b += half_c
+    a -= (3 * b + 3) >> 3
+    b += (3 * a + 3) >> 2
+    a -= (3 * b + 4) >> 3
+    b -= half_c
+    a += half_d
+    c += b
+    d -= a
+    return a, -b, -c, d
+
+
+def folded_odd_odd(a, b, c, d):
+    """The step as both transform stages compute it, with the negations folded in."""
+    d += a
+    c = b - c
+    b = (c >> 1) - b
+    a -= d >> 1
+    a += (3 * b + 4) >> 3
+    b -= (3 * a + 3) >> 2
+    a += ((3 * b + 3) >> 3) + (d >> 1)
+    b -= c >> 1
+    c += b
+    d -= a
+    return a, b, c, d
+
+
+def standard_inverse_fct4x4(coefficients):
+    x = list(coefficients)
+    x[10], x[11], x[14], x[15] = standard_inverse_odd_odd(x[10], x[11], x[14], x[15])
+    x[8], x[12], x[9], x[13] = model.inverse_t_odd(x[8], x[12], x[9], x[13])
+    x[2], x[3], x[6], x[7] = model.inverse_t_odd(x[2], x[3], x[6], x[7])
+    x[0], x[1], x[4], x[5] = model.inverse_t_h(x[0], x[1], x[4], x[5], 1)
+    for a, b, c, d in ((0, 3, 12, 15), (5, 6, 9, 10), (1, 2, 13, 14), (4, 7, 8, 11)):
+        x[a], x[b], x[c], x[d] = model.inverse_t_h(x[a], x[b], x[c], x[d], 0)
+    return x
+
+
 class LiftingTest(unittest.TestCase):
     def test_steps_invert_exactly(self):
         generator = random.Random(11)
@@ -87,6 +148,44 @@ class LiftingTest(unittest.TestCase):
     def test_flat_block_has_only_dc(self):
         for value in (-255, -1, 0, 1, 7, 255):
             self.assertEqual(model.fct4x4([value] * 16), [4 * value] + [0] * 15)
+
+    def test_odd_odd_is_the_standard_step(self):
+        generator = random.Random(24)
+        values = [tuple(generator.randint(-70000, 70000) for _ in range(4)) for _ in range(20000)]
+        values += list(itertools.product((-4080, -1, 0, 1, 4080), repeat=4))
+        for quad in values:
+            self.assertEqual(model.t_oddodd(*quad), standard_odd_odd(*quad), quad)
+            self.assertEqual(model.t_oddodd(*quad), folded_odd_odd(*quad), quad)
+            self.assertEqual(model.inverse_t_oddodd(*quad), standard_inverse_odd_odd(*quad), quad)
+
+    def test_odd_odd_example_block(self):
+        block = [0, -1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, -2]
+        coefficients = model.fct4x4(block)
+        self.assertEqual((coefficients[10], coefficients[14], coefficients[15]), (0, 0, -2))
+        self.assertEqual(standard_inverse_fct4x4(coefficients), block)
+
+    def test_standard_inverse_undoes_fct4x4(self):
+        generator = random.Random(25)
+        for _ in range(5000):
+            block = [generator.randint(-255, 255) for _ in range(16)]
+            coefficients = model.fct4x4(block)
+            self.assertEqual(standard_inverse_fct4x4(coefficients), block)
+            self.assertEqual(model.inverse_fct4x4(coefficients), block)
+
+    def test_two_stage_transform_inverts_exactly(self):
+        generator = random.Random(26)
+        for _ in range(200):
+            pixels = [generator.randrange(1 << 24) for _ in range(256)]
+            arrays = []
+            for plane in model.mb_components(pixels):
+                blocks = model.first_stage(plane)
+                array = model.pass_one_array(blocks, model.second_stage(blocks))
+                arrays.append(array)
+                dc = standard_inverse_fct4x4(array[0:16])
+                for j in range(16):
+                    block = standard_inverse_fct4x4([dc[j]] + array[16 + 15 * j:31 + 15 * j])
+                    self.assertEqual(block, plane[16 * j:16 * j + 16])
+            self.assertEqual(decoder.reconstruct_pixels(arrays), pixels)
 
 
 class RangeTest(unittest.TestCase):
