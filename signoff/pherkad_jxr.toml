@@ -143,7 +143,7 @@ from = ["u_core.u_code_fifo.rptr_gray", "u_core.u_code_fifo.wptr_gray", "u_core.
         "u_core.u_pix_fifo.wptr_gray", "u_core.u_ctx.strips_sent_gray", "u_core.u_ctx.first_discarded",
         "u_core.u_hrx.overrun", "u_core.u_mbist.fail", "u_core.u_tac.bist_done", "u_core.u_rc.cfg_ack",
         "u_core.u_rc.cfg_valid", "u_core.u_ring.cfg_req"]
-reason = "FIFO pointers and the sent-strip count move in Gray code; first_discarded changes only while hst_rst_n is low and is read afterwards; the rest are single flags from flops"
+reason = "FIFO pointers and the sent-strip count move in Gray code; first_discarded follows the count only in the first hst_clk cycles after hst_rst_n falls, and rst_n clears it and the count at once, and the interface lets a status load within 4 ring_clk cycles after either reset falls read any value in bits 31 to 0, while at any later load both have been still for more than two ring_clk edges; the rest are single flags from flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -154,13 +154,13 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 scheme = "qualified"
 from = ["u_core.u_ring.pending"]
 to = ["u_core.u_rc.current"]
-reason = "the pending copy is loaded a ring cycle before cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it on its synchronized cfg_req"
+reason = "the pending copy is loaded at the ring_clk edge where cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it a clk edge after its cfg_req synchronizer has passed the request, two clk periods after the crossing bound has brought every bit"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core.u_rst.u_ring_core_sync.sync_stage1"]
-reason = "rst_n reaches the ring clock as a synchronized clear of the pending copy"
+to = ["u_core.u_rst.u_ring_core_sync.sync_stage1", "u_core.u_tac.u_reset_sync.sync_stage1"]
+reason = "rst_n reaches the ring clock as a synchronized clear of the pending copy, and the test access controller as the synchronized clear of the BIST enable, which must fall only clk edges after the march's enables"
 
 [[crossing]]
 scheme = "reset"
@@ -168,10 +168,55 @@ from = ["hst_rst_n"]
 to = ["u_core.u_rst.u_hst_level_sync.sync_stage1"]
 reason = "hst_rst_n reaches the core clock as a synchronized flush"
 
+# The reset pins' asynchronous clears, by the net of jxr_rst that each reaches. Outside mode 01 each pin passes
+# a scan-bypass AND-OR gate, which stays glitch-free when test_mode changes, and its domain is released through a
+# synchronizer (make reset-proof). What other domains sample from the cleared registers is judged by
+# make reset-crossings.
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hst_rst_n", "ring_rst_n"]
-reason = "each reset asserts asynchronously through the scan-bypass AND-OR gate in front of its domain and is released through that domain's synchronizer; the gate stays glitch-free when test_mode changes"
+to = ["u_core.u_rst.*"]
+reason = "the reset block's own registers: each pin clears the release synchronizers of its domains, whose first stages take a constant 1, the synchronizers that carry another reset into its domains, and the flush counter, so the pin only takes them to their reset state, and each releases on an edge of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_ascan.*", "u_core.u_cbuf.*", "u_core.u_ccv.*", "u_core.u_mbist.*", "u_core.u_pack.*", "u_core.u_pass1.*",
+      "u_core.u_pct.*", "u_core.u_qmap.*", "u_core.u_quant.*", "u_core.u_rc.*", "u_core.u_tac.*", "u_core.u_vlc.*",
+      "u_core.u_code_fifo.wptr_bin", "u_core.u_code_fifo.wptr_gray", "u_core.u_code_fifo.rptr_wclk",
+      "u_core.u_code_fifo.u_rptr_sync.*", "u_core.u_pix_fifo.rptr_bin", "u_core.u_pix_fifo.rptr_gray",
+      "u_core.u_pix_fifo.wptr_rclk", "u_core.u_pix_fifo.u_wptr_sync.*"]
+reason = "rst_n clears the clk domain through clk_rst_n, and u_clk_rst_sync releases it on a clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hst_rst_n"]
+to = ["u_core.u_hrx.valid_q", "u_core.u_hrx.in_strip", "u_core.u_hrx.pixel_count", "u_core.u_hrx.dropped_full_q",
+      "u_core.u_hrx.granted", "u_core.u_hrx.returned", "u_core.u_hrx.hst_credit", "u_core.u_ctx.credit_q",
+      "u_core.u_ctx.credits", "u_core.u_ctx.code_*", "u_core.u_pix_fifo.wptr_bin", "u_core.u_pix_fifo.wptr_gray",
+      "u_core.u_pix_fifo.rptr_wclk", "u_core.u_pix_fifo.u_rptr_sync.*", "u_core.u_code_fifo.rptr_bin",
+      "u_core.u_code_fifo.rptr_gray", "u_core.u_code_fifo.wptr_rclk", "u_core.u_code_fifo.u_wptr_sync.*"]
+reason = "either pin clears the host link through hst_rst_n_i, and u_hst_rst_sync releases it on an hst_clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_hrx.link_armed", "u_core.u_hrx.overrun", "u_core.u_ctx.strip_sent", "u_core.u_ctx.strips_sent",
+      "u_core.u_ctx.strips_sent_gray", "u_core.u_ctx.first_discarded"]
+reason = "rst_n alone clears the link's armed flag, overrun and the strip counts through hst_rst_n_cnt, released by u_hst_cnt_sync, so that they outlast hst_rst_n; each takes from the link only a flop or an input that cannot rise during its clear"
+
+[[crossing]]
+scheme = "other"
+from = ["hst_rst_n"]
+to = ["u_core.u_hrx.reset_consumed", "u_core.u_ctx.link_running"]
+reason = "hst_rst_n alone clears these two flags through hst_pin_rst_n, released by u_hst_pin_sync, so that they outlast rst_n and record that hst_rst_n was asserted"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_core.u_ring.*"]
+reason = "ring_rst_n clears the ring through ring_rst_n_i, released by u_ring_rst_sync on a ring_clk edge; the pending copy and the status copy take no reset"
 
 # The kit's extra DRC rules run on one core for over an hour at this size; a release leaves them out too
 
