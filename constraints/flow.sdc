@@ -37,6 +37,12 @@ set_input_delay -clock hst_clk -min 0.0 [get_ports {scan_in[2]}]
 set_false_path -hold -from [get_ports {test_mode[*] scan_en}]
 set_multicycle_path 3 -setup -from [get_ports {test_mode[*] scan_en}]
 
+# The crossing bound of the functional constraints also starts at these pins, because here they launch on clk. Into
+# the other two domains they get the same three core cycles. Sign-off holds test_mode by case analysis in every
+# mode and times scan_en only in shift, at its 40 ns period.
+set_max_delay -ignore_clock_latency 25.0 -from [get_ports {test_mode[*] scan_en scan_in[0] scan_in[1]}] \
+    -to [get_clocks {hst_clk ring_clk}]
+
 # Scan outputs
 # The tester strobes scan_out only during shift and reads the BIST status once done is high, so these outputs get a
 # bound of the shift period instead of a core cycle.
