@@ -154,7 +154,7 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 scheme = "qualified"
 from = ["u_core.u_ring.pending"]
 to = ["u_core.u_rc.current"]
-reason = "the pending copy is loaded at the ring_clk edge where cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it a clk edge after its cfg_req synchronizer has passed the request, two clk periods after the crossing bound has brought every bit"
+reason = "the pending copy is loaded a ring cycle before cfg_req rises and stays still until the synchronized acknowledge, and rate control takes it on its synchronized cfg_req"
 
 [[crossing]]
 scheme = "reset"
