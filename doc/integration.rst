@@ -402,8 +402,10 @@ Reserved      11        As 00                                     000
 Scan chains
 -----------
 
-Every flop is a scan flop, and the layout stitches them into three chains, by
-placement and then by clock leaf. Chains 0 and 1 split the ``clk`` flops into a
+Every flop but one is a scan flop, and the layout stitches them into three
+chains, by placement and then by clock leaf. The exception is the flop that
+drives every SRAM's ``A_BIST_EN``, which stays off the chains and holds that
+pin low in scan mode. Chains 0 and 1 split the ``clk`` flops into a
 west and an east half. Chain 2 runs through the ``hst_clk`` flops, then a
 lockup latch (``scan_lockup_2``, open while ``hst_clk`` is low) and then the
 ``ring_clk`` flops. No chain ends on the first stage of a synchronizer.
@@ -427,8 +429,8 @@ project's scan check traces every chain through the netlist for that reason.
 Scan protocol
 -------------
 
-1. With ``rst_n`` low, set ``test_mode`` to 01 and ``scan_en`` to 1. Then take
-   all three reset pins high. In mode 01 the reset pins reach every flop
+1. With ``rst_n`` low, set ``test_mode`` to 01 and ``scan_en`` to 1, before
+   the first ``clk`` edge in mode 01. Then take all three reset pins high. In mode 01 the reset pins reach every flop
    directly, without their synchronizers, so the release needs no clock edge.
    Keep them high through every shift, because a low reset pin holds its flops
    cleared.
@@ -498,7 +500,7 @@ and then an alternating data background.
 2. Run ``clk`` at 120 MHz and release ``rst_n``. The test starts at the
    release.
 3. Poll ``scan_out[0]`` (done). It rises about 10,250 ``clk`` cycles (85 us)
-   after the release, 10,253 in the project's BIST check, and the interface
+   after the release, 10,255 in the project's BIST check, and the interface
    document sets a limit of 11,000 cycles.
 4. Read ``scan_out[1]`` (fail) once done is high. A 1 means that a fault was
    found. ``scan_out[2]`` stays 0.

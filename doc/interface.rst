@@ -394,6 +394,9 @@ Credits across ``ring_rst_n``                    Not affected
 Pixels sent without a credit                     Taken while the pixel FIFO has room. On a full FIFO the
                                                  pixel is dropped and overrun is set, and the output is
                                                  wrong until ``hst_rst_n``
+A pixel dropped on a full FIFO at one of the     overrun may stay 0. The strip is discarded by the reset
+last two ``hst_clk`` edges before ``hst_rst_n``  and sent again
+falls
 Code credits at zero                             The chip keeps the next byte, and in time stops taking
                                                  pixels. Nothing is lost
 A code credit and a byte in the same cycle       The byte spends a credit held before that edge, and the

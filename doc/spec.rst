@@ -813,30 +813,33 @@ Memory BIST runs March C- at 120 MHz on all thirteen SRAMs in parallel, twice:
 once with a solid background (00/11) and once with alternating bits (01/10).
 The 64x64 macro is tested at addresses 0 to 63 of each march element, in the
 same order. That is 2 x 10 x 512 = 10,240 operations, and done rises about
-10,250 clk cycles (85 us) after the release of ``rst_n`` (10,253 in the bist
+10,250 clk cycles (85 us) after the release of ``rst_n`` (10,255 in the bist
 run). The test access controller holds MEN and BIST_MEN low for a cycle before
 and after BIST_EN changes, as the macro datasheet requires (Operation Tables),
 and keeps the functional units idle in this mode.
 
 All thirteen macros take ``A_BIST_EN`` from one flop of the test access
-controller, the only functional flop that the scan chains leave out. It copies
-the BIST enable register while ``test_mode`` is not 01. In scan mode its input
-is low, so neither shift nor capture can change it, whatever the chains load
-into the register, and the scan check captures with a 1 loaded to show it.
+controller, with no gate after it, and it is the only functional flop that the
+scan chains leave out. It copies the BIST enable register while ``test_mode``
+is not 01. In scan mode its input is low, so neither shift nor capture can
+change it, whatever the chains load into the register, and the scan check
+captures with a 1 loaded to show it.
 
 Memory BIST is left with ``rst_n``, which may fall between any two clk edges
-and during which ``test_mode`` may change in any order. The march's enables
-are cleared by the reset at once, but ``A_BIST_EN`` falls only at a later clk
-edge. The register is cleared synchronously by ``rst_n`` seen through a
-two-flop synchronizer, which has no reset of its own, and the output flop
-follows a cycle later. ``A_BIST_EN`` therefore falls three or four clk edges
-after ``rst_n``, with no access at the edges before and after it, and the
-clocks run during a reset. A change of ``test_mode`` to 01 in the reset reaches
-the output flop at the next clk edge, when the enables are already low. At the
-release the controller waits for the synchronizer before it enters BIST. The
-macros' timing views hold no check on ``A_BIST_EN``, so the project's own check
-requires each edge to reach every macro within one clk period, less the setup
-uncertainty, at the slow corner.
+and during which ``test_mode`` and ``scan_en`` may change in any order. The
+march's enables are cleared by the reset at once, but ``A_BIST_EN`` falls only
+at a later clk edge. The register is cleared synchronously by ``rst_n`` seen
+through a two-flop synchronizer, which has no reset of its own, and the output
+flop follows a cycle later. ``A_BIST_EN`` therefore falls at the fourth clk
+edge after ``rst_n`` (the fifth if the synchronizer's first stage resolves
+late), with no access at the edges before and after it, and the clocks run
+during a reset. A change of ``test_mode`` to 01 in the reset reaches the output
+flop at the next clk edge, when the enables are already low. At the release
+the controller waits for the synchronizer before it enters BIST, and one clk
+edge with no access separates the rise of ``A_BIST_EN`` from the first BIST
+access. The macros' timing views hold no check on ``A_BIST_EN``, so the
+project's own check requires each edge to reach every macro within one clk
+period, less the setup uncertainty, at the slow corner.
 
 Timing exceptions
 -----------------
@@ -1140,11 +1143,18 @@ also reaches the core through the rails of the signal pads. The model above
 leaves that path out. The drop analysis includes it, and its per-pad currents
 are the ones that count.
 
-The peak workload is a screened colour halftone at the finest set. It codes
-about 44.6 bits a pixel, 4.4 times what the code port carries, and the port
-paces that run and the core works in bursts while the code FIFO drains. The
-power window is therefore taken from the times that the run prints, not assumed
-to be continuous activity.
+The peak workload is a screened colour halftone with both passes at their full
+rate and every SRAM busy. At the finest set of all (QP 0) the halftone codes
+about 44 bits a pixel, 4.4 times what the code port carries, so the port paces
+pass two and the core works in bursts while the code FIFO drains. The workload
+therefore codes the halftone at the finest QP at which every macroblock still
+takes 384 cycles and a strip stays within the port's rate, QP 0x3C in all four
+sets (about 6.6 bits a pixel, 43% of the coefficients nonzero). Over five
+strips pass one of each strip then runs beside pass two of the one before, and
+the power window runs from the later of strip 1's first pixel and strip 0's
+first byte to the earlier of strip 4's last pixel and strip 3's last byte. The
+window of the QP 0 halftone, where both passes overlap but the port paces them,
+is measured too, and the larger power of the two is the peak workload's.
 
 The local part of the drop is small. A Metal1 rail feeds two rows (7.56 um) and
 is reached at 60 um intervals from both sides. At three times the mean current
@@ -1165,8 +1175,10 @@ Run                What it covers
 workload           Phase one: four or more strips of photo-like and mixed text content at
                    the default set, at most half the coefficients nonzero and within the
                    budget; prints ``FIGURE mpixel_per_s`` with bits a pixel and the nonzero
-                   fraction. Phase two: a screened colour halftone at the finest set with
-                   both passes and all SRAMs busy, for the power window
+                   fraction. Phase two: a screened colour halftone at the finest set, which
+                   the code port paces. Phase three: the halftone at QP 0x3C over five
+                   strips, with both passes at full rate and every SRAM busy, for the
+                   power window
 resets             Each reset alone, in mid-traffic, and an access in the first cycle after
                    each reset ends
 hstrst             ``hst_rst_n`` in each phase of a strip, the SoC resending from the
