@@ -10,8 +10,10 @@ reading of the first routed layout and its sign-off run. R23 to R27 came from
 a review of the register clock gating of release 1.1 before its RTL change.
 R28 to R31 came from a reading of release 1.1's signed-off layout, and R32 to
 R34 from a review of release 1.2's outline before its layout. R35 to R38 came
-from a reading of release 1.2's signed-off layout and records, and R39 on from
-a review of release 1.3's change to ``A_BIST_EN``.
+from a reading of release 1.2's signed-off layout and records, and R39 to R41
+from a review of release 1.3's change to ``A_BIST_EN``. R42 to R47 are
+defects found at the ports and in the RTL of release 1.3, and R48 to R50 came
+from an independent review of their repair.
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +418,108 @@ a review of release 1.3's change to ``A_BIST_EN``.
      - The notes say that from release 1.3 on ``A_BIST_EN`` stays low outside
        BIST mode, and keep the rule for release 1.2.
      - integration notes, section SRAMs in scan
+   * - R42
+     - The specification's odd-odd step of the core transform, and so the
+       model and both RTL stages, left out the standard's negation of its
+       second and third inputs. The block with -1 at x1, 1 at x12 and -2 at
+       x15 gave -1, -2, -1 at x10, x14 and x15 instead of 0, 0, -2, and a
+       decoder with the standard's inverse got wrong pixels from most blocks.
+     - high
+     - The step negates b and c on entry, in both stages, folded into the
+       first lifting steps (c = b - c, b = (c >> 1) - b). The vectors are
+       generated again from the mended model.
+     - model tests (the standard's step, the example block, exact inverse);
+       every bench run on the new vectors
+   * - R43
+     - The chip counted a code credit against its own count alone, which fell
+       a cycle before the byte left the port. A credit at every edge while 255
+       were held let 256 bytes out after the last credit.
+     - medium
+     - The cap of 255 applies to the credits plus the byte on the port.
+     - credits run: a credit at every edge, then exactly 255 bytes
+   * - R44
+     - ``rst_n`` in the middle of a march dropped ``A_BIST_EN`` together with
+       the enables of the last access, and release 1.3's mode decode dropped
+       it at once when ``test_mode`` left 10. The wrappers' ``scan_en`` gate
+       did the same when ``test_mode`` went to 01 with ``scan_en`` high.
+     - medium
+     - ``A_BIST_EN`` comes from one flop with no gate after it, off the scan
+       chains, whose input is low in scan mode. The BIST enable register is
+       cleared synchronously through a synchronizer of the clk reset, so the
+       pin falls at the fourth clk edge after ``rst_n``.
+     - bist run: ``rst_n`` between two edges with ``test_mode`` kept at 10 or
+       set to 00, 01 or 11 and ``scan_en`` high; the scan check's capture with
+       the register loaded with 1
+   * - R45
+     - The ring's status copy took ``ring_rst_n``, so a load on the third
+       edge after its release read 0 strips sent and 0 discarded.
+     - medium
+     - The status copy takes no reset. Its inputs are held by their own
+       domains' resets.
+     - resets run: a load on the third edge after ``ring_rst_n``
+   * - R46
+     - ``overrun``, cleared by ``rst_n`` alone, was set from a compare of
+       flops that ``hst_rst_n`` clears, which could rise while they cleared at
+       slightly different times. Nothing bounds the spread of a reset tree,
+       and no check looked for such paths.
+     - medium
+     - ``overrun`` is set from a registered drop that ``hst_rst_n`` clears. A
+       check lists every register that samples what a reset clears without
+       being cleared by it, and each must be judged harmless with a reason.
+     - reset crossing check (454 crossings judged); reset skew check with the
+       reset 0.5 ns early at the FIFO's read pointer copy
+   * - R47
+     - The crossing waiver of the reset pins named no endpoints, and the
+       reason for the first discarded strip stated a rule that nothing
+       enforced.
+     - low
+     - One waiver for each net of the reset block that a pin reaches, with
+       its endpoints and reason; the interface now forbids trusting a status
+       load within 4 ring_clk cycles after ``hst_rst_n`` or ``rst_n`` falls.
+     - sign-off's crossing check (the waivers are taken on their reasons)
+   * - R48
+     - The ring wrote its pending copy at the edge where ``cfg_req`` rose.
+       With ``ring_rst_n`` arriving at the copy's sources before that edge and
+       at ``cfg_req`` after it, a torn copy could be requested by a runt of
+       ``cfg_req`` and kept by the core. Found by reading; it needs reset
+       skew to show.
+     - low
+     - ``cfg_req`` rises a ring cycle after the copy is written, from a
+       registered ``transfer_load``, so a torn copy is never requested. A
+       transfer takes one ring cycle more.
+     - reset crossing check's judgement; ring run
+   * - R49
+     - Edge counts and figures in the documents did not match the repaired
+       RTL: the fall of ``A_BIST_EN``, the BIST cycle count, the scan chain
+       lengths, and no row for a pixel dropped just before ``hst_rst_n``,
+       which may now leave ``overrun`` at 0.
+     - low
+     - The specification, interface and integration notes give the
+       measured figures and the new row.
+     - specification, Modes and test; interface, Requests that meet
+   * - R50
+     - The BIST enable flop has no reset and is unknown until the fourth clk
+       edge after power-up. Powering up in mode 01 with ``rst_n`` high and
+       ``scan_en`` low lets it fall next to unknown accesses.
+     - low
+     - The scan protocol sets ``scan_en`` high before the first clk edge in
+       mode 01. No access comes before the fourth edge in any other mode.
+     - integration notes, Scan protocol
+
+The review of the repairs of R43 to R46 worked about 1,100 runs of the RTL
+with a copy of the SRAM model that checks the ``A_BIST_EN`` rule from the
+first edge and treats an unknown as a change. ``rst_n`` fell in every state of
+the controller at four points of a clk cycle, with ``test_mode`` kept at 10 or
+set to 00, 01 or 11 at once or later, for 1 ns to 400 ns and with clk stopped
+during the reset. No access came next to a change of ``A_BIST_EN``, and the
+rule needs no minimum length of ``rst_n``. One clk edge with no access
+separates its rise from the first BIST access (three in release 1.3). On a
+trial placement the reset tree reaches the new synchronizer with 4.0 ns to
+spare and the flop reaches all 13 macros with 5.35 ns to spare. The credit cap
+matches the interface's rule, and the status copy reads the live counts after
+``ring_rst_n``. The case with ``scan_en`` high in R44 and R48 to R50 came from
+this review. The scan and BIST checks on a final netlist and any run with
+reset skew were left to the sign-off run.
 
 The review of release 1.3's change worked its cases on the ECO's final
 netlist and found the change itself sound. The gate's inputs are the enable
