@@ -362,9 +362,10 @@ the status bit overrun. The strips that follow are then wrong until the next
 Production test
 ===============
 
-This section holds for release 1.3. It differs from release 1.2 only in what
-the macros see of the BIST enable register in scan capture (section SRAMs in
-scan).
+This section holds for the layout built from the repaired RTL (the project's
+README, section Status). It differs from release 1.2 in what the macros see of
+the BIST enable register in scan mode (section SRAMs in scan), and in the one
+flop that stays off the chains.
 
 Test pins and modes
 -------------------
@@ -476,19 +477,20 @@ SRAMs in scan
 
 The thirteen SRAMs are not in the chains. While ``scan_en`` is high in mode
 01, every select and enable of every macro is forced low, on both its
-functional and its BIST port, so a shift leaves the arrays intact and
-``A_BIST_EN`` steady. With ``scan_en`` low the macros see whatever the loaded
-state drives, so a capture can write and read them. A read needs two ``clk``
+functional and its BIST port, so a shift leaves the arrays intact. With
+``scan_en`` low the macros see whatever the loaded state drives, but for
+``A_BIST_EN``, so a capture can write and read them through the functional
+port. A read needs two ``clk``
 pulses, because the macro reads at the first and the wrapper's read capture
 register takes the word at the second. The project's scan check writes a word
 through the quantizer's port in one capture and reads it back in the next.
 
 The array contents are unknown at power-up, so a pattern that reads a word
-must write it first. From release 1.3 on, ``A_BIST_EN`` is low on every macro
-outside memory BIST mode, whatever the chains load into the BIST enable
-register of the test access controller, so a capture never changes it. The
-macro datasheet forbids an access in the cycle before or after such a change.
-On release 1.2, patterns that access a macro must load that register with 0.
+must write it first. ``A_BIST_EN`` is low on every macro in scan mode,
+whatever the chains load into the BIST enable register of the test access
+controller, so neither shift nor capture changes it. The macro datasheet
+forbids an access in the cycle before or after such a change. On release 1.2,
+patterns that access a macro must load that register with 0.
 
 Memory BIST
 -----------

@@ -35,8 +35,13 @@ Open in release 1.3
 -------------------
 
 - The release bars of the ECO's configuration (``signoff run --release``)
-  have not run yet, so release 1.2 stays the signed-off release until they
-  pass on make-signoff-8's layout.
+  never ran, so release 1.3 was not released and release 1.2 stays the last
+  release. Release 1.3's chip carries defects R42 to R47 of the design review
+  (the transform's odd-odd step, the code credit cap, ``A_BIST_EN`` at a reset
+  in BIST, the status copy after ``ring_rst_n``, ``overrun`` at ``hst_rst_n``).
+  The repaired RTL carries the ECO's change, and its layout is built anew
+  (the project's README, section Status). The ECO's scripts stay in ``eco/``,
+  and its make targets run at commit 83df32b.
 - The fill is in no timing run, since sign-off extracts the DEF (R37). That is
   left for a later release.
 - The crossing bound from clk lists every clk register now, and the test pins

@@ -115,7 +115,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 1aef82b (a register for BIST done, called for by
-the crossing search). Five changes followed, each with its reason, and bench,
+the crossing search). Twelve changes followed, each with its reason, and bench,
 coverage, mutants and equivalence were run again after them:
 
 ======= ==================================================== =====================================
@@ -128,6 +128,15 @@ ebad092 register clock gating in the quantizer, adaptive     power goal of relea
 8556985 rate control's configuration copy back on its mux    bench, random-start run
 d2c9aa6 ``A_BIST_EN`` low outside memory BIST mode, as       design review R35, release 1.3
         ``eco/bist_enable.patch`` on a copy of the RTL
+c22b6aa code credits capped with the byte on the port        design review R43
+859f385 status copy without ring reset; pending copy loaded  design review R45, R48
+        on ``transfer_load``
+b657458 ``A_BIST_EN`` from one flop off the chains, cleared  design review R44, R35 (the patch
+        through a reset synchronizer                         taken into the RTL)
+c55f6be ``overrun`` set from a registered drop               design review R46
+06e34b6 the standard's odd-odd step in both transform stages design review R42
+e0a4ade ``cfg_req`` a ring cycle after the pending copy      design review R48
+11f55bf no ``scan_en`` gate after the BIST enable flop       design review R44
 ======= ==================================================== =====================================
 
 The die and core outline are frozen with the RTL (commit 6226202).
