@@ -73,3 +73,31 @@ Run mutant-proof-1 (commit 32eeff1, on the RTL of release 1.1)
    in every read cycle, not only the first; its netlist is equal to its own
    RTL and differs from the RTL, and the run passes only so. The mutation
    check's own proof attempt on mutant 105 had run out of its time limit.
+
+Repair of release 1.3's defects
+-------------------------------
+
+The repairs changed the RTL of the transform, the test access controller, the
+ring, the code port and the host receiver, so the draw moved again. On the RTL
+of run make-signoff-9 (commit bee5580) the check caught 28 of 30 over all
+modules and 16 of 20 in control logic, with a new control survivor:
+
+Ring, ``transfer_load`` stuck at 1 as the enable of the pending copy (mutant 103)
+   The copy then follows the shadow on every edge, so a load on the edge after
+   a transfer starts changes the copy before the core takes it, and the core
+   gets the second load twice instead of the first and then the second. The
+   ring run's two loads on consecutive edges came after a core reset and sent
+   the strip only once both transfers had ended, so it could not tell.
+   Commit e03d089 adds the same two loads on an idle core with a strip whose
+   first pixel comes 500 ns after them, which must take the first load; the
+   mutant gives it the second (header byte 0x00 against 0x10). It is caught
+   since (run function-head).
+
+Quantizer, ``stage_valid[4]`` stuck at 1 as the condition of the ring update (mutant 106)
+   The same mutation as mutant 105 above under a new number. ``make
+   mutant-proof`` on the current RTL found it equal to the RTL after reset
+   again, in 164 seconds at four threads.
+
+Mutants 6, 29, 93 and 94 survive as before. Run function-head, on commit
+e03d089, caught 28 of 30 over all modules (93.3%) and 17 of 20 in control
+logic (85.0%), with lines at 99.06% and branches at 97.89%.
