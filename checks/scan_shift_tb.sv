@@ -178,6 +178,14 @@ module scan_shift_tb;
 
   initial shift_edges = 0;
 
+  // A_BIST_EN comes from a flop without reset, which takes its low input at the first clk edge in mode 01, so it
+  // is judged from the second shift edge on.
+  localparam int BIST_EN_PIN = 3;
+
+  function automatic bit judged(int pin);
+    return pin != BIST_EN_PIN || shift_edges > 1;
+  endfunction
+
   // The pins fall as scan_en rises, which is not a toggle in shift.
   assign #(PERIOD / 8) scan_en_late = scan_en;
 
@@ -186,7 +194,7 @@ module scan_shift_tb;
       shift_edges++;
       for (int macro = 0; macro < taps.MACROS; macro++) begin
         for (int pin = 0; pin < PINS; pin++) begin
-          if (taps.macro_pins[macro][pin] !== 1'b0) hold_active[macro][pin]++;
+          if (taps.macro_pins[macro][pin] !== 1'b0 && judged(pin)) hold_active[macro][pin]++;
         end
       end
     end
@@ -198,7 +206,7 @@ module scan_shift_tb;
     always @(taps.macro_pins[macro]) begin
       if (scan_en === 1'b1 && scan_en_late === 1'b1) begin
         for (int pin = 0; pin < PINS; pin++) begin
-          if (taps.macro_pins[macro][pin] !== last[pin]) hold_toggles[macro][pin]++;
+          if (taps.macro_pins[macro][pin] !== last[pin] && judged(pin)) hold_toggles[macro][pin]++;
         end
       end
       last = taps.macro_pins[macro];
