@@ -5,6 +5,25 @@ load_design [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route
 set reports $build/final/reports
 file mkdir $reports
 run_hook final
+set block [ord::get_db_block]
+
+# Nets routed again
+# Sign-off's router check found a Metal2 spacing fault on these nets that the layout tool's own check does not
+# report, so their wires are made again on the routed database before the fill.
+if {[llength $::env(FINAL_REROUTE_NETS)]} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    foreach name $::env(FINAL_REROUTE_NETS) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "final: no net $name to route again" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/reroute_drc.rpt -verbose 1
+    puts "final: [llength $::env(FINAL_REROUTE_NETS)] nets routed again"
+}
 
 # Fill cells in the gaps that the decap cells leave
 filler_placement $::env(FILL_CELLS)

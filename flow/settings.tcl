@@ -132,6 +132,10 @@ setting ECO_ROUNDS 6
 setting ECO_SKEW_CELL sg13g2_buf_2
 setting ECO_SKEW_BUFFERS 3
 
+# Final
+# Nets that sign-off's router check faulted and the layout tool's check passed (run make-signoff-9: Metal2 spacing)
+setting FINAL_REROUTE_NETS {{u_core.u_quant.g_ring[2].g_slot[3].coefficient[15]}}
+
 # Fill
 # Plain fill where no decap cell fits, and where cells added after routing left room. Decap cells placed after
 # routing break Metal1 spacing (M1.b).
