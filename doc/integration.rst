@@ -87,29 +87,29 @@ largest current of the six.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from release 1.2's layout, run make-signoff-7 (commit
-1cc94a4), whose workload window is the halftone at the finest quantizer set
-with both passes running. The chip draws 69.8 mW there at the slow corner,
-27.6 mW of it in the pads, and about 39 mA on each core rail. The static drop
-is 1.85 mV on VDD and 1.53 mV on VSS (0.17% of 1.08 V), and 0.21% at 1.25
-times that power, against the specification's 2%.
+The figures below come from the layout of run make-signoff-9 (commit
+bee5580), whose workload window is the halftone at QP 0x3C with both passes
+at full rate and every SRAM busy, the peak workload. The chip draws 79.4 mW
+there at the slow corner, 24.0 mW of it in the pads, and 51.3 mA on each core
+rail. The static drop is 3.72 mV on VDD and 1.94 mV on VSS (0.34% of 1.08 V),
+and 0.43% at 1.25 times that power, against the specification's 2%.
 
 ====== ========================= ========================
 Side   VDD pad currents, mA      VSS pad currents, mA
 ====== ========================= ========================
-West   8.1 (W11)                 9.3 (W10)
-North  6.4 (N5), 6.2 (N13)       6.5 (N4), 6.0 (N14)
-East   7.5 (E8)                  7.5 (E7)
-South  5.5 (S7), 5.3 (S17)       4.9 (S6), 4.8 (S18)
+West   10.0 (W11)                11.2 (W10)
+North  8.1 (N5), 8.2 (N13)       8.2 (N4), 8.0 (N14)
+East   10.4 (E8)                 10.5 (E7)
+South  6.9 (S7), 7.6 (S17)       6.2 (S6), 7.1 (S18)
 ====== ========================= ========================
 
 The pad currents at the workload's power come from the project's EM check on
 the same run, which reads them from the drop analysis. No supply wire or via
-exceeds 32.2% of its DC current limit at 1.25 times the workload's power,
-against the specification's 70%. The drop maps of both rails are in
-``doc/images/drop_VDD.png`` and ``drop_VSS.png``. The run record "IR drop
-and electromigration at the stated load" gives release 1.0's current density
-of each layer and via type and release 1.1's decap.
+exceeds 41.5% of its DC current limit at 1.25 times the workload's power,
+against the specification's 70%. ``make drop-maps`` draws the drop of both
+rails from a sign-off run. The run record "IR drop and electromigration at the
+stated load" gives release 1.0's current density of each layer and via type
+and release 1.1's decap.
 
 Clocks
 ------
@@ -414,15 +414,16 @@ lockup latch (``scan_lockup_2``, open while ``hst_clk`` is low) and then the
 ===== ============== =============== ===================== ======
 Chain In             Out             Clocks                Flops
 ===== ============== =============== ===================== ======
-0     ``scan_in[0]`` ``scan_out[0]`` clk (west half)       5,239
-1     ``scan_in[1]`` ``scan_out[1]`` clk (east half)       5,240
-2     ``scan_in[2]`` ``scan_out[2]`` hst_clk, then         841
+0     ``scan_in[0]`` ``scan_out[0]`` clk (west half)       5,240
+1     ``scan_in[1]`` ``scan_out[1]`` clk (east half)       5,241
+2     ``scan_in[2]`` ``scan_out[2]`` hst_clk, then         843
                                      ring_clk
 ===== ============== =============== ===================== ======
 
-The lengths are those of every release so far, and the scan check finds them
-on release 1.3's final netlist too. They follow the layout, and a new layout
-reports its own in the logs of the placement and clock tree steps. The chain
+The lengths are those of the layout of run make-signoff-9, and the scan check
+finds them on its final netlist (releases 1.0 to 1.3 had 5,239, 5,240 and
+841). They follow the layout, and a new layout reports its own in the logs of
+the placement and clock tree steps. The chain
 order must be taken from the final netlist. The layout's repair may put an
 inverter in a link, so a bit can come out of ``scan_out`` inverted, and the
 project's scan check traces every chain through the netlist for that reason.
@@ -441,7 +442,7 @@ Scan protocol
    ``scan_in`` 0 to 12 ns after a rising edge and strobe ``scan_out`` between
    28 ns after an edge and the next edge. A chain end is at ``scan_out`` as
    soon as ``scan_en`` is high, so the first bit of an unload is strobed before
-   the first shift edge. A load takes as many edges as the longest chain, 5,240
+   the first shift edge. A load takes as many edges as the longest chain, 5,241
    at 40 ns or 210 us, and the shorter chains take padding bits first.
 3. Stop the clocks low and take ``scan_en`` low. It may change 0 to 12 ns after
    the last rising edge and must be steady for the 28 ns before the first
@@ -520,13 +521,13 @@ link closed.
 Spare cells
 ===========
 
-Release 1.2 carries 126 groups of spare cells for a later metal-only change.
-Release 1.3's change used none of them, so all 126 groups are still free.
+The layout carries 126 groups of spare cells for a later metal-only change,
+all of them free.
 They are spread evenly over the core on a grid of 12 by 12 points about 191 um
 apart (the points on the SRAMs and blockages left out), and a group is added
-wherever a row is still out of reach, which no row was in release 1.2. Every
-logic cell lies within 150 um of a group (135.5 um at worst on the placed
-layout).
+wherever a row is still out of reach, which no row is. Every logic cell lies
+within 150 um of a group (133.8 um at worst on the placed layout of run
+make-signoff-9).
 No group sits on an SRAM or in the pad ring.
 
 Each group holds one of each of these cells:
@@ -570,13 +571,14 @@ Known limitations
 This list stands as of the release. The status table in the project's README
 (section Status) is kept current and takes precedence.
 
-* Release 1.3 is release 1.2's layout (run make-signoff-7, commit 1cc94a4)
-  with one metal-only change, built and signed off with it by ``make
-  signoff`` (the project's README, section Status, gives the run). The kit's
-  extra DRC rules are run apart by ``make extra-drc``.
-* The design holds 50,621 cells after synthesis, above the plan's 31,000
-  and below the specification's limit of 62,000. The routed layout places
-  66,591 cells, spare cells and ties included, decap and fill aside.
+* The layout is built anew from the repaired RTL, and no release has been
+  made of it yet (the project's README, section Status, gives its runs).
+  The kit's extra DRC rules are run apart by ``make extra-drc`` and have not
+  run on it.
+* The design holds 50,779 cells after synthesis (47,518 without buffers and
+  ties), above the plan's 31,000 and below the specification's limit of
+  62,000. The routed layout places 68,957 cells, spare cells and ties
+  included, decap and fill aside.
 * The clock-domain crossing check lists the reset bypass of scan mode as
   "other" and does not verify it. The equivalence check is made with
   ``scan_en`` at 0.

@@ -853,14 +853,18 @@ It also starts at the test pins, because the layout flow times them as live
 inputs on clk.
 
 The table gives every exception with the endpoints that it covers, as the
-timer reports them at the slow corner on release 1.2's routed layout, the one
-signed off in run make-signoff-7 (commit 1cc94a4), with the constraints of run
-exception-cover. A bound and the hold or removal exception beside it cover the
-same endpoints and share a row. For a case analysis the count is that of the
-endpoints whose worst path changes when that line alone is left out. Sign-off
-counts 30 exceptions (12 path exceptions and 18 case analyses) and, adding up
-each path exception's endpoints in each mode, 41,436 excepted endpoints
-against 110,846 timed ones.
+timer reports them at the slow corner on the layout of run make-signoff-9
+(commit bee5580). A bound and the hold or removal exception beside it cover
+the same endpoints and share a row. For a case analysis the count is that of
+the endpoints whose worst path changes when that line alone is left out, as
+counted on release 1.2's layout (run exception-cover). Sign-off counts 30
+exceptions (12 path exceptions and 18 case analyses) and, adding up each path
+exception's endpoints in each mode, 40,892 excepted endpoints against
+110,611 timed ones. Within a row the counts of each kind are release
+1.2's, measured there, less the 70 status copy flops and the BIST enable
+register that no longer take a reset, and with the new BIST enable
+synchronizer, registered drop and ``pending_loaded`` added. They add up to
+each row's total as measured here.
 
 ==================== ================ ====================================== ==========================================
 Exception            Value and modes  Endpoints                              Why the set is right
@@ -882,29 +886,32 @@ Crossings into clk   8.333 ns bound,  86 (60 in bist, where the colour       As 
                                       take a pixel FIFO word, and rate
                                       control's 48-bit copy of the ring's
                                       pending configuration
-hst_clk to ring_clk  10 ns bound, no  34: 33 bits of the ring's status       The first discarded strip changes only
-                     hold check, in   synchronizer (sent-strip count in Gray while ``hst_rst_n`` is low and is read
-                     func, capture    code, first discarded strip, overrun)  after its release. The scan input is
-                     and bist         and the scan input of chain 2's first  unused while scan_en is low, but the
-                                      ring_clk flop                          layout flow times scan_en as a live input
-                                                                             and needs the bound.
-Reset pins           8.333 ns bound,  5,758 (3,043 in bist): the reset       Outside mode 01 a pin's rise reaches its
-                     no removal       inputs of 5,401 clk flops (2,686 in    flops only through an AND with its
+hst_clk to ring_clk  10 ns bound, no  34: 33 bits of the ring's status       The first discarded strip follows the
+                     hold check, in   synchronizer (sent-strip count in Gray count only in the first hst_clk cycles
+                     func, capture    code, first discarded strip, overrun)  after ``hst_rst_n`` falls, and a status
+                     and bist         and the scan input of chain 2's first  load within 4 ring_clk cycles of that may
+                                      ring_clk flop                          read any value (interface, Status word).
+                                                                             The scan input is unused while scan_en
+                                                                             is low, but the layout flow times scan_en
+                                                                             as a live input and needs the bound.
+Reset pins           8.333 ns bound,  5,690 (2,975 in bist): the reset       Outside mode 01 a pin's rise reaches its
+                     no removal       inputs of 5,400 clk flops (2,685 in    flops only through an AND with its
                      check, in func,  bist, where the held flush stops the   synchronizer's output, which the low pin
                      capture and bist clocks of the rest in the quantizer,   clears and which rises two clock edges
                                       the entropy coder and rate control),   after the release (``jxr_rst``). The pin's
-                                      159 hst_clk and 193 ring_clk flops,    own path therefore only asserts, and the
-                                      the data inputs of the flush and       release is timed from the synchronizer.
-                                      ring-clear synchronizers, and the      ``make reset-proof`` proves that by
-                                      pins' 3 bond pads                      k-induction outside mode 01, and its
-                                                                             control run in mode 01 fails. The two
+                                      160 hst_clk and 124 ring_clk flops,    own path therefore only asserts, and the
+                                      the data inputs of the synchronizers   release is timed from the synchronizer.
+                                      of the flush, the ring's clear and the ``make reset-proof`` proves that by
+                                      BIST enable's clear, and the pins' 3   k-induction outside mode 01, and its
+                                      bond pads
+                                                                             control run in mode 01 fails. The three
                                                                              data inputs are listed crossings. In
                                                                              capture the pins are released before the
                                                                              shift, with the clocks stopped
                                                                              (integration notes, Scan protocol). The
                                                                              bond pads need no bound, but leaving them
                                                                              out changes what the layout flow builds.
-Reset pins in shift  8.333 ns bound,  5,758: as in func                      In mode 01 each pin reaches every flop
+Reset pins in shift  8.333 ns bound,  5,690: as in func                      In mode 01 each pin reaches every flop
                      no removal                                              directly. The tester releases the pins
                      check, in shift                                         before the first shift and keeps them high
                                                                              through it (integration notes, Scan

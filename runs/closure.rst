@@ -149,9 +149,12 @@ quantizer map       0.5%         0           0.5%         0.004
 Bank 0 holds strip 0, which the quantizer reads and writes back and the coder
 reads; bank 1 takes strip 1 from pass one. The quantizer map is written once a
 macroblock and read only at strip boundaries, outside the window. The 13 SRAMs
-draw 1.76 mW of the 92.6 mW. The duty is set by the data flow (one word of a
-component per access, 384 cycles a macroblock), so a denser image cannot raise
-it, and the halftone at the finest set is the peak for the logic as well.
+draw 1.76 mW of the 92.6 mW. We took the duty to be set by the data flow (one
+word of a component per access, 384 cycles a macroblock), so that a denser
+image could not raise it. That was not measured and did not hold: in this
+window the code port paces pass two, which runs less than half the time, and a
+halftone coded within the port's rate keeps both passes and every SRAM busy
+(record "Repair of release 1.3's defects", section Power windows).
 
 Clock trees and the port rule
 -----------------------------

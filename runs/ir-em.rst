@@ -16,9 +16,11 @@ finest quantizer set with both passes running: pass one on strip 1 and pass
 two coding strip 0 at 44.5 bit/pixel with 99% of the coefficients nonzero, from
 703,938 to 751,578 ns of the workload run. Every one of the 13 SRAMs is
 accessed in the window (select duty 0.5% for the quantizer map, 5.6 to 9.0%
-for bank 0 and 8.0 to 8.7% for bank 1; the record "Closure on the layout that
-make signoff builds", section Power window, gives the reason this is the
-peak).
+for bank 0 and 8.0 to 8.7% for bank 1). The record "Closure on the layout
+that make signoff builds", section Power window, took this to be the peak. It
+is not: the code port paces pass two here, and the window with both passes at
+full rate draws more (record "Repair of release 1.3's defects", section Power
+windows).
 
 ========================== ========= ===============================================
 Power at the slow corner   mW        Source

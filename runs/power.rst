@@ -55,7 +55,9 @@ entropy coder, rate control and pass one) take 20.26 mW of sequential and
 4.3 uW each, while the gated transform's flops take 2.55 uW each. In the
 halftone window the code port paces pass two (44.5 bit/pixel, 99% of the
 coefficients nonzero), so the quantizer and pass one wait for the coder most of
-the time and their registers hold. The pads are set by the interface: the
+the time and their registers hold. This window is therefore not the peak; the
+record "Repair of release 1.3's defects" measures one with both passes at full
+rate. The pads are set by the interface: the
 forwarded clock runs on every cycle and the data pads already switch under
 bus-invert, so they are left as they are. Repair and hold cells take 5.25 mW,
 of which design repair on the scan enable and reset trees takes nothing in the
