@@ -155,3 +155,23 @@ Excepted, timed endpoints              41,436, 110,846      40,892, 110,611
 
 Release 1.3's power is that of the window that the code port paces; the same
 window on make-signoff-9's layout draws 69.30 mW.
+
+The router marker (runs make-signoff-10 and routing-exp)
+--------------------------------------------------------
+
+Routing the net alone again (commit 87ef2a9) changed its wires but kept the
+same access to the pin B1 of its load ``_055119_``, and sign-off's routing
+check on that layout found the same marker again in its tiling 37-1::
+
+    violation type: Metal Spacing
+        srcs: net:u_core.u_quant.g_ring\[2\].g_slot\[3\].coefficient\[15\]
+        bbox = (2178.2750, 837.3300) - (2178.8200, 837.3800) on Layer Metal2
+
+Commit 2117a54 moves ``_055119_`` one site east in the final stage, with every
+other cell locked, and routes all its nets again. Run routing-exp is that
+final stage on the layout of make-signoff-10 in a scratch copy, followed by
+sign-off's routing check alone, which passed (5 of 5 items), and the flow at
+commit 2117a54 rebuilds the same DEF byte for byte.
+Sign-off's slack, electrical, antenna and placement checks on the same layout
+(run fix-check) passed, with setup and hold as on make-signoff-9 (+0.204 and
++0.096 ns). The whole sign-off has not run on it.
