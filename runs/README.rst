@@ -48,6 +48,16 @@ eco-1.3b            d2c9aa6 ECO [10]   +0.104    0         +0.095    \-       0 
 scan-bist-en        906e517 scan [11]  \-        \-        \-        \-       \-    28 breaks and a lost word on 1.2's netlist, none on 1.3's
 make-signoff-8      451b8a2 sign-off   +0.106    0         +0.095    0        0     release 1.2's level: make-signoff-7's DEF byte for byte
 make-signoff-8 ECO  451b8a2 sign-off   +0.106    0         +0.095    0        0     release 1.3: 0 cells changed, 3 nets rerouted; correlation check stopped
+dev1                b657458 slack [14] -0.245    -12.1     +0.082    0        \-    repaired RTL in part; ECO rounds diverged on the test pins' bound
+dev1-power          b657458 power [12] \-        \-        \-        \-       \-    78.95 mW at full rate against 69.97 mW in the QP 0 window
+dev2                06e34b6 slack [14] +0.092    0         +0.094    0        \-    test pins at three cycles; one pin at 1.086 ns slew
+make-signoff-9      bee5580 sign-off   +0.204    0         +0.096    0        0     FAIL: one router marker, BIST test on the netlist; 68,957 cells
+coder-window        bee5580 power [12] \-        \-        \-        \-       \-    make-signoff-9's layout in the QP 0 window: 69.30 mW
+function-head       e03d089 bench [13] \-        \-        \-        \-       \-    mutant 103 caught: 28 of 30 and 17 of 20
+mutant-proof-2      e03d089 proof      \-        \-        \-        \-       \-    mutant 106 (105) equal to the RTL after reset
+make-signoff-10     87ef2a9 sign-off   \-        \-        \-        0        0     FAIL: the same router marker; gatesim passes; LVS not finished
+routing-exp         2117a54 routing    \-        \-        \-        \-       0     one cell moved at the faulted pin; sign-off's routing check passes
+fix-check           2117a54 slack [14] +0.204    0         +0.096    \-       \-    routing-exp's layout: slack, electrical, antenna and placement pass
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -86,6 +96,15 @@ the DRC count the router's.
 [11] The scan check on the final netlists of make-signoff-7 and eco-1.3b, on
 four threads.
 
+[12] ``signoff run --only power,ir`` alone, the QP 0 window with a copy of the
+configuration whose window names the workload's ``coder_bound`` figures.
+
+[13] ``signoff run --only lock,design,bench,coverage,mutants``.
+
+[14] Sign-off's slack and electrical checks, with others as the run record
+says, on a layout built outside a ``make signoff`` run. The slack is
+sign-off's.
+
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
 sign-off deck's density markers; the router's checker found none.
@@ -110,6 +129,9 @@ Records
 - Timing exceptions on release 1.2's layout (exception-cover)
 - Release 1.3: A_BIST_EN held low outside memory BIST (eco-1.3a, eco-1.3b,
   scan-bist-en, make-signoff-8)
+- Repair of release 1.3's defects (dev1, dev1-power, dev2, make-signoff-9,
+  coder-window, make-signoff-10); the mutation record (function-head,
+  mutant-proof-2)
 
 RTL freeze
 ----------

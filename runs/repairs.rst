@@ -159,9 +159,15 @@ window on make-signoff-9's layout draws 69.30 mW.
 The router marker (runs make-signoff-10 and routing-exp)
 --------------------------------------------------------
 
-Routing the net alone again (commit 87ef2a9) changed its wires but kept the
-same access to the pin B1 of its load ``_055119_``, and sign-off's routing
-check on that layout found the same marker again in its tiling 37-1::
+Run make-signoff-10 is ``make signoff THREADS=8`` at commit 87ef2a9 in a
+clone whose build folder held make-signoff-9's flow stages, whose inputs were
+the same but for the final stage, so only the final stage, the GDS and the
+views were made again. Its sign-off passed every check that had ended when
+this record was written, gatesim with 20 of 20 items after the testbench's
+repair, but routing; LVS was still running. Routing the net alone again
+changed its wires but kept the same access to the pin B1 of its load
+``_055119_``, and sign-off's routing check found the same marker again, here
+in a separate routing check of that layout, tiling 37-1::
 
     violation type: Metal Spacing
         srcs: net:u_core.u_quant.g_ring\[2\].g_slot\[3\].coefficient\[15\]
