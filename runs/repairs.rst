@@ -166,8 +166,8 @@ views were made again. Its sign-off passed every check that had ended when
 this record was written, gatesim with 20 of 20 items after the testbench's
 repair, but routing; LVS was still running. Routing the net alone again
 changed its wires but kept the same access to the pin B1 of its load
-``_055119_``, and sign-off's routing check found the same marker again, here
-in a separate routing check of that layout, tiling 37-1::
+``_055119_``, and make-signoff-10's routing check failed on the same marker,
+here in the tiling 37-1 of a separate routing check of that layout::
 
     violation type: Metal Spacing
         srcs: net:u_core.u_quant.g_ring\[2\].g_slot\[3\].coefficient\[15\]
