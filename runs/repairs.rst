@@ -180,4 +180,45 @@ sign-off's routing check alone, which passed (5 of 5 items), and the flow at
 commit 2117a54 rebuilds the same DEF byte for byte.
 Sign-off's slack, electrical, antenna and placement checks on the same layout
 (run fix-check) passed, with setup and hold as on make-signoff-9 (+0.204 and
-+0.096 ns). The whole sign-off has not run on it.
++0.096 ns). Run make-signoff-11, below, is the whole sign-off of it.
+
+Whole sign-off of the final layout (run make-signoff-11)
+--------------------------------------------------------
+
+Run make-signoff-11 is ``make signoff THREADS=8`` in a fresh clone of commit
+5589f6f with an empty build folder. It built the layout and ran the whole
+sign-off, the views and the project's own checks in 125 minutes, 18 of them
+in the GDS stage and 75 in sign-off. Its ECO stage wrote make-signoff-9's
+database byte for byte, its final stage moved ``_055119_`` one site east, and
+its final DEF is that of run routing-exp byte for byte. Sign-off gave
+SIGNOFF PASS, with the lines of its summary, times left out::
+
+    PASS  slack        78 of 78 items passed
+    PASS  power        5 of 5 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS pherkad_jxr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check reads N/A in a clone outside the project's folder; ``signoff
+lock`` in the working copy at the same commit passed, with none of the four
+locked files missing or changed. Of the 33 figures that the run wrote to
+``runs/signoff.csv``, only the wire length moved, from 7,316,257 to 7,316,240
+um. Setup +0.204 ns and hold +0.096 ns, the power of 79.35 mW, the drop of
+3.72 mV and the 40,892 excepted of 110,611 timed endpoints are make-signoff-9's;
+of the timing reports only the shift mode's setup paths differ, in the fourth
+decimal of a clock buffer's arrival.
+
+The project's own checks passed on the same layout: the floorplan and scan
+check (chains of 5,240, 5,241 and 843 flops found by the flush, the layout's
+scan report and the trace alike), BIST clean and with a fault in each SRAM
+(done after 10,255 cycles), the four-state run on the netlist, ``A_BIST_EN``
+within 3.689 ns of the clk edge at every macro, the clock trees (port
+registers 0.086 ns from their mean at the slow corner and 0.058 ns at the
+fast), EM (41.5% of the DC limit at worst, on VSS's Metal1 by the east
+pads), the power window and the correlation of the flow's slack with
+sign-off's (largest gap 0.002 ns). The views' 83 read-back checks passed.
+The routed chip and array pictures in ``doc/images`` are this run's.

@@ -31,7 +31,7 @@ pherkad_jxr,power_mw,79.3535
 pherkad_jxr,setup_slack_ns,0.204134
 pherkad_jxr,synth_cells,50779
 pherkad_jxr,timed_endpoints,110611
-pherkad_jxr,wire_length_um,7.31626e+06
+pherkad_jxr,wire_length_um,7.31624e+06
 pherkad_jxr_eco,bench_bist_cycles,10253
 pherkad_jxr_eco,bench_bits_per_pixel,0.801
 pherkad_jxr_eco,bench_cycles_per_mb,384
