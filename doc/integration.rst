@@ -87,8 +87,8 @@ largest current of the six.
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the layout of run make-signoff-9 (commit
-bee5580), whose workload window is the halftone at QP 0x3C with both passes
+The figures below come from the layout of run make-signoff-11 (commit
+5589f6f), whose workload window is the halftone at QP 0x3C with both passes
 at full rate and every SRAM busy, the peak workload. The chip draws 79.4 mW
 there at the slow corner, 24.0 mW of it in the pads, and 51.3 mA on each core
 rail. The static drop is 3.72 mV on VDD and 1.94 mV on VSS (0.34% of 1.08 V),
@@ -420,7 +420,7 @@ Chain In             Out             Clocks                Flops
                                      ring_clk
 ===== ============== =============== ===================== ======
 
-The lengths are those of the layout of run make-signoff-9, and the scan check
+The lengths are those of the layout of run make-signoff-11, and the scan check
 finds them on its final netlist (releases 1.0 to 1.3 had 5,239, 5,240 and
 841). They follow the layout, and a new layout reports its own in the logs of
 the placement and clock tree steps. The chain
@@ -527,7 +527,7 @@ They are spread evenly over the core on a grid of 12 by 12 points about 191 um
 apart (the points on the SRAMs and blockages left out), and a group is added
 wherever a row is still out of reach, which no row is. Every logic cell lies
 within 150 um of a group (133.8 um at worst on the placed layout of run
-make-signoff-9).
+make-signoff-11).
 No group sits on an SRAM or in the pad ring.
 
 Each group holds one of each of these cells:

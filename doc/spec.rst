@@ -853,8 +853,8 @@ It also starts at the test pins, because the layout flow times them as live
 inputs on clk.
 
 The table gives every exception with the endpoints that it covers, as the
-timer reports them at the slow corner on the layout of run make-signoff-9
-(commit bee5580). A bound and the hold or removal exception beside it cover
+timer reports them at the slow corner on the layout of run make-signoff-11
+(commit 5589f6f). A bound and the hold or removal exception beside it cover
 the same endpoints and share a row. For a case analysis the count is that of
 the endpoints whose worst path changes when that line alone is left out, as
 counted on release 1.2's layout (run exception-cover). Sign-off counts 30
