@@ -59,6 +59,7 @@ make-signoff-10     87ef2a9 sign-off   \-        \-        \-        0        0 
 routing-exp         2117a54 routing    \-        \-        \-        \-       0     one cell moved at the faulted pin; sign-off's routing check passes
 fix-check           2117a54 slack [14] +0.204    0         +0.096    \-       \-    routing-exp's layout: slack, electrical, antenna and placement pass
 make-signoff-11     5589f6f sign-off   +0.204    0         +0.096    0        0     SIGNOFF PASS, 28 passed; routing-exp's DEF byte for byte
+extra-drc-1.4       5589f6f DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-11's GDS
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -131,7 +132,8 @@ Records
 - Release 1.3: A_BIST_EN held low outside memory BIST (eco-1.3a, eco-1.3b,
   scan-bist-en, make-signoff-8)
 - Repair of release 1.3's defects (dev1, dev1-power, dev2, make-signoff-9,
-  coder-window, make-signoff-10, routing-exp, fix-check, make-signoff-11);
+  coder-window, make-signoff-10, routing-exp, fix-check, make-signoff-11,
+  extra-drc-1.4);
   the mutation record (function-head, mutant-proof-2)
 
 RTL freeze

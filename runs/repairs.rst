@@ -222,3 +222,12 @@ fast), EM (41.5% of the DC limit at worst, on VSS's Metal1 by the east
 pads), the power window and the correlation of the flow's slack with
 sign-off's (largest gap 0.002 ns). The views' 83 read-back checks passed.
 The routed chip and array pictures in ``doc/images`` are this run's.
+
+The kit's extra DRC rules ran on make-signoff-11's GDS itself, beside its
+sign-off, in a run of their own (extra-drc-1.4: ``signoff run --only drc`` on
+a copy of the configuration without ``extra_rules = false``, as ``make
+extra-drc`` writes it, three threads). All main, extra and density decks
+passed with no counted marker in 160 minutes::
+
+    PASS  drc          3 of 3 items passed
+        note: not counted: 922 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
