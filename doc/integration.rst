@@ -26,10 +26,10 @@ Release 1.2 is the same chip on a smaller die. The pin order, the sides and the
 supply pad places in that order are those of releases 1.0 and 1.1, so the
 board and the SoC see no change, but every bond pad moves, and the package's
 bond diagram must take the coordinates of the pinout document for the release
-that it carries.
+that it carries. Release 1.4 keeps release 1.2's die, core, pads and pinout.
 
 ================================ ====================== ======================
-Item                             Releases 1.0 and 1.1   Release 1.2
+Item                             Releases 1.0 and 1.1   Releases 1.2 and 1.4
 ================================ ====================== ======================
 Die                              3033 x 3033 um         3005 x 3005 um
 Core                             2317.44 x 2320.92 um   2289.12 x 2286.90 um
@@ -77,8 +77,9 @@ South  Clocks, resets, ring,   VSS 6, VDD 7,         IOVSS 11, IOVDD 13
 Each VDD pad has a VSS pad beside it, which gives six pairs for the core
 decoupling capacitors, two on the north side, two on the south and one each on
 east and west. The row gaps of the core carry the kit's decap cells, placed
-before detailed routing, about 4.0 nF in release 1.2 (4.5 nF in release 1.1),
-and plain fill where no decap cell fits. The core supply still relies on the
+before detailed routing, about 4.0 nF in releases 1.2 and 1.4 (run
+make-signoff-11: 119,416 cells) and 4.5 nF in release 1.1, and plain fill
+where no decap cell fits. The core supply still relies on the
 package and the board for most of its charge reservoir.
 The west pair feeds the host link's capture band and half of the west core
 ring on its own, and the specification's first model of the grid gives it the
@@ -362,8 +363,8 @@ the status bit overrun. The strips that follow are then wrong until the next
 Production test
 ===============
 
-This section holds for the layout built from the repaired RTL (the project's
-README, section Status). It differs from release 1.2 in what the macros see of
+This section holds for release 1.4, whose layout is built from the repaired
+RTL. It differs from release 1.2 in what the macros see of
 the BIST enable register in scan mode (section SRAMs in scan), and in the one
 flop that stays off the chains.
 
@@ -571,10 +572,6 @@ Known limitations
 This list stands as of the release. The status table in the project's README
 (section Status) is kept current and takes precedence.
 
-* The layout is built anew from the repaired RTL, and no release has been
-  made of it yet (the project's README, section Status, gives its runs).
-  The kit's extra DRC rules are run apart by ``make extra-drc`` and have not
-  run on it.
 * The design holds 50,779 cells after synthesis (47,518 without buffers and
   ties), above the plan's 31,000 and below the specification's limit of
   62,000. The routed layout places 68,957 cells, spare cells and ties

@@ -2,6 +2,107 @@
 Pherkad-JXR release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 of Pherkad-JXR is commit 5589f6f: release 1.2's function with the
+repairs and findings R42 to R50 of the design review and release 1.3's change to
+``A_BIST_EN``, laid out anew from synthesis on release 1.2's die, core, pads
+and pinout. Its transform is the standard's, so the coded bytes of most
+strips differ from those of earlier releases. Release 1.3 was never released.
+
+``make signoff THREADS=8`` in a fresh clone of commit 5589f6f built the layout
+from an empty build folder and gave SIGNOFF PASS with 28 checks passed in 125
+minutes (run make-signoff-11), with nothing in ``signoff/pending``. The views'
+83 read-back checks and all the project's own checks passed on it, and
+``signoff lock`` passed at the same commit. ``signoff run --release`` on that
+layout gave SIGNOFF PASS with 29 checks passed (run release-1.4), its record
+check finding all 35 figures within 2% of ``runs/signoff.csv``; commit
+5589f6f's file differs from the one it read only in the wire length, by 17 um.
+The kit's extra DRC rules found no counted marker on the same GDS (run
+extra-drc-1.4). Release 1.4 is the layout that ``make signoff`` builds from
+commit 5589f6f.
+
+Open in release 1.4
+-------------------
+
+- The fill is in no timing run, since sign-off extracts the DEF (R37).
+- Dynamic drop is not analysed; sign-off judges static drop only.
+- The gating proof of the quantizer is bounded at 15 cycles from reset;
+  mutants 6, 29, 93 and 94 survive the testbench (mutation record), and mutant
+  106 is proved equal to the RTL after reset.
+- The spare flops are not on the scan chains.
+- The BIST enable flop has no reset and is unknown until the fourth clk edge
+  after power-up, with no access before it (R50). One clk edge with no access
+  separates the rise of ``A_BIST_EN`` from the first BIST access, as the
+  datasheet requires (three in release 1.3).
+- The scan and BIST checks of the final netlist run without delays, and the
+  reset skew check runs on the RTL with one skew, at the pixel FIFO's pointer
+  copy.
+- The ECO scripts of release 1.3 stay in ``eco/`` with
+  ``signoff/pherkad_jxr_eco.toml``, outside make and CI; they run at commit
+  83df32b.
+
+What changed
+------------
+
+- The core transform's odd-odd step negates its second and third inputs, as
+  the standard's does, in both stages (R42). The model, its decoder and the
+  vectors follow.
+- The code credit count holds 255 at most, counted with the byte on the port
+  (R43).
+- ``A_BIST_EN`` comes from one flop off the scan chains, low in scan mode,
+  whose BIST enable register is cleared synchronously, so the pin falls at the
+  fourth clk edge after ``rst_n`` and never next to an access (R44, with
+  release 1.3's change, R35).
+- The ring's status copy takes no ring reset, and ``cfg_req`` rises a ring
+  cycle after its pending copy is loaded (R45, R48).
+- ``overrun`` is set from a registered drop (R46). ``make reset-crossings``
+  judges every register that samples what a reset clears without being cleared
+  by it, and ``make reset-skew`` takes ``hst_rst_n`` to the pixel FIFO's
+  pointer copy early; both run in CI.
+- The reset pins' crossing waiver is one entry for each net of the reset block
+  that a pin reaches, with its endpoints and reason, and the interface forbids
+  trusting a status load within 4 ring_clk cycles after ``hst_rst_n`` or
+  ``rst_n`` falls (R47).
+- The testbench's workload adds a window with both passes at full rate, whose
+  power is the peak workload's, and the power goal, the static drop and EM are
+  judged at it.
+- The layout constraints give the test pins three core cycles into
+  ``hst_clk`` and ``ring_clk``; sign-off's modes time them as before.
+- The final stage moves one cell one site east and routes its nets again,
+  which clears a Metal2 spacing marker that sign-off's router check found.
+
+Release 1.4 against release 1.2
+-------------------------------
+
+Release 1.2's column is run make-signoff-7 (its figures are make-signoff-8's
+too); release 1.4's is make-signoff-11. Power is sign-off's at the slow corner
+in each release's workload window: release 1.2's is the window that the code
+port paces, release 1.4's the one with both passes at full rate (the paced
+window draws 69.30 mW on make-signoff-9's layout, run coder-window).
+
+===================================== ====================== ======================
+Figure                                1.2 (make-signoff-7)   1.4 (make-signoff-11)
+===================================== ====================== ======================
+Die, core                             3005 um, 2289.12 x     3005 um, 2289.12 x
+                                      2286.90 um             2286.90 um
+Cells synthesized, placed             50,621, 68,808         50,779, 68,957
+Setup, slow: func, capture, bist      +0.106 ns              +0.204 ns
+Setup, slow: shift                    +1.964 ns              +0.688 ns
+Hold, fast: func, capture, bist       +0.095 ns              +0.096 ns
+Hold, fast: shift                     +0.103 ns              +0.106 ns
+Power (its workload window)           69.77 mW               79.35 mW
+Static drop, VDD                      1.85 mV (0.17%)        3.72 mV (0.34%)
+EM, worst at 1.25 times the power     32.2%                  41.5%
+Port registers from the mean          0.110 / 0.043 ns       0.086 / 0.058 ns
+A_BIST_EN, worst slack in bist        4.958 ns               3.689 ns
+Wire                                  7,531,402 um           7,316,240 um
+Scan chains                           5,239, 5,240, 841      5,240, 5,241, 843
+DRC markers, LVS                      0, pass                0, pass
+View read-back checks                 83 passed              83 passed
+===================================== ====================== ======================
+
 Release 1.3
 ===========
 
@@ -35,13 +136,12 @@ Open in release 1.3
 -------------------
 
 - The release bars of the ECO's configuration (``signoff run --release``)
-  never ran, so release 1.3 was not released and release 1.2 stays the last
-  release. Release 1.3's chip carries defects R42 to R47 of the design review
-  (the transform's odd-odd step, the code credit cap, ``A_BIST_EN`` at a reset
-  in BIST, the status copy after ``ring_rst_n``, ``overrun`` at ``hst_rst_n``).
-  The repaired RTL carries the ECO's change, and its layout is built anew
-  (the project's README, section Status). The ECO's scripts stay in ``eco/``,
-  and its make targets run at commit 83df32b.
+  never ran, so release 1.3 was not released. Release 1.3's chip carries
+  defects R42 to R47 of the design review (the transform's odd-odd step, the
+  code credit cap, ``A_BIST_EN`` at a reset in BIST, the status copy after
+  ``ring_rst_n``, ``overrun`` at ``hst_rst_n``). Release 1.4 carries the ECO's
+  change in its RTL with the repairs, on a layout built anew. The ECO's
+  scripts stay in ``eco/``, and its make targets run at commit 83df32b.
 - The fill is in no timing run, since sign-off extracts the DEF (R37). That is
   left for a later release.
 - The crossing bound from clk lists every clk register now, and the test pins

@@ -59,6 +59,7 @@ make-signoff-10     87ef2a9 sign-off   \-        \-        \-        0        0 
 routing-exp         2117a54 routing    \-        \-        \-        \-       0     one cell moved at the faulted pin; sign-off's routing check passes
 fix-check           2117a54 slack [14] +0.204    0         +0.096    \-       \-    routing-exp's layout: slack, electrical, antenna and placement pass
 make-signoff-11     5589f6f sign-off   +0.204    0         +0.096    0        0     SIGNOFF PASS, 28 passed; routing-exp's DEF byte for byte
+release-1.4         5589f6f release    +0.204    0         +0.096    0        0     signoff --release on the layout of make-signoff-11
 extra-drc-1.4       5589f6f DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-11's GDS
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
@@ -133,7 +134,7 @@ Records
   scan-bist-en, make-signoff-8)
 - Repair of release 1.3's defects (dev1, dev1-power, dev2, make-signoff-9,
   coder-window, make-signoff-10, routing-exp, fix-check, make-signoff-11,
-  extra-drc-1.4);
+  release-1.4, extra-drc-1.4);
   the mutation record (function-head, mutant-proof-2)
 
 RTL freeze

@@ -231,3 +231,28 @@ passed with no counted marker in 160 minutes::
 
     PASS  drc          3 of 3 items passed
         note: not counted: 922 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Release bars (run release-1.4)
+------------------------------
+
+``signoff run --release`` on make-signoff-11's layout, in its own output
+folder with eight threads, beside the extra rules, took 90 minutes, most of it
+in LVS. The working copy was commit 5589f6f with the ``runs/signoff.csv`` that
+make-signoff-11 wrote. Lines of the summary, with the times left out::
+
+    PASS  slack        78 of 78 items passed
+    PASS  power        5 of 5 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       35 of 35 items passed
+    SIGNOFF PASS pherkad_jxr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed, and the record check found all 35 figures within 2% of
+``runs/signoff.csv``. The figures are make-signoff-11's to the digit (setup
++0.204134 ns, hold +0.096446 ns, 79.354 mW). Commit 5589f6f's own
+``runs/signoff.csv`` differs from the one read only in the wire length, by 17
+um, far inside the 2%. Release 1.4 is the layout that ``make signoff`` builds
+from commit 5589f6f.
