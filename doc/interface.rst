@@ -229,8 +229,8 @@ holds a value that each of them had within the 4 ``ring_clk`` cycles before the
 load edge. A load within 4 ``ring_clk`` cycles after ``hst_rst_n`` or ``rst_n``
 falls may read any value in bits 31 to 0. The ring sees ``rst_n`` and the
 core's need for a configuration through synchronizers, so bit 35 can still read
-0 at a load within 4 ``ring_clk`` cycles after ``rst_n`` falls, or at the third
-to fifth rising edge after ``ring_rst_n`` rises.
+0, and bit 36 still 1, at a load within 4 ``ring_clk`` cycles after ``rst_n``
+falls, or at the third to fifth rising edge after ``ring_rst_n`` rises.
 
 Transfer to the core
 --------------------
