@@ -76,11 +76,12 @@ What changed
 Release 1.4 against release 1.2
 -------------------------------
 
-Release 1.2's column is run make-signoff-8's level of release 1.2, whose
-layout is make-signoff-7's byte for byte; release 1.4's is make-signoff-11. Power is sign-off's at the slow corner
-in each release's workload window: release 1.2's is the window that the code
-port paces, release 1.4's the one with both passes at full rate (the paced
-window draws 69.30 mW on make-signoff-9's layout, run coder-window).
+Release 1.2's column is run make-signoff-8's level of release 1.2, whose layout
+is make-signoff-7's byte for byte; release 1.4's is make-signoff-11. Power is
+sign-off's at the slow corner in each release's workload window: release 1.2's
+is the window that the code port paces, release 1.4's the one with both passes
+at full rate (the paced window draws 69.30 mW on make-signoff-9's layout, run
+coder-window).
 
 ===================================== ====================== ======================
 Figure                                1.2 (make-signoff-8)   1.4 (make-signoff-11)
