@@ -954,7 +954,7 @@ Macros                                          12 x 150,102 + 50,489           
 Standard cells, first synthesis at LANES = 2    3.968 mm2 total, less macros and 1.123 mm2 pads 0.993 mm2
 Core area                                       (1.852 + 0.993) / 0.53                          5.37 mm2
 Core side                                       square root of 5.37 mm2                         2,317 um
-Core ring and clearance                         4 + 10 + 3 + 10 + 9 um                          36 um a side
+Core ring and clearance                         4 + 10 + 5 + 10 + 7 um                          36 um a side
 Pad cell depth                                  sg13g2 pad cells, 80 x 180 um (kit LEF)         180 um
 Bond pad and seal ring                          70 + 70 um                                      140 um
 Die side                                        2,317 + 2 x (36 + 180 + 140)                    3,029 um
@@ -1109,8 +1109,10 @@ The grid is:
 ================================ ================================================ ==============================
 Item                             Size                                             Reason
 ================================ ================================================ ==============================
-Core ring, each net              10 um on TopMetal1 and TopMetal2, 3 um apart,    The west pad's 85 mA one way
-                                 4 um from the core                               is 8.5 mA/um
+Core ring, each net              10 um on TopMetal1 and TopMetal2, 5 um apart,    The west pad's 85 mA one way
+                                 4 um from the core                               is 8.5 mA/um. The kit's TM2.bR
+                                                                                  asks 5 um beside lines over
+                                                                                  5 um wide
 TopMetal1 straps                 5 um, 60 um pitch a net                          Drop, below
 TopMetal2 straps                 5 um, 60 um pitch a net                          Drop, below
 Metal5 over each SRAM            2 um, 20 um pitch a net                          Reach the Metal4 pins

@@ -52,7 +52,9 @@ setting SCAN_PLAIN_FLOPS {u_core.u_tac.macro_bist_en*}
 
 # Power grid
 setting PDN_RING_WIDTH 10.0
-setting PDN_RING_SPACING 3.0
+# The two rings are 10 um wide and run along whole sides of the core, so the kit's rule TM2.bR asks for 5 um between
+# them on TopMetal2.
+setting PDN_RING_SPACING 5.0
 setting PDN_RING_OFFSET 4.0
 setting PDN_TOP_WIDTH 5.0
 setting PDN_TOP_PITCH 60.0

@@ -46,7 +46,7 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # Where each core supply pad meets its ring segment, as the grid stage writes them
-sources.VDD = [["TopMetal1", 2668.72, 1421.00], ["TopMetal2", 804.00, 2664.22], ["TopMetal2", 1946.00, 2664.22], ["TopMetal2", 1019.00, 333.32], ["TopMetal2", 2094.00, 333.32], ["TopMetal1", 335.60, 1355.00]]
+sources.VDD = [["TopMetal1", 2670.72, 1421.00], ["TopMetal2", 804.00, 2666.22], ["TopMetal2", 1946.00, 2666.22], ["TopMetal2", 1019.00, 331.32], ["TopMetal2", 2094.00, 331.32], ["TopMetal1", 333.60, 1355.00]]
 sources.VSS = [["TopMetal1", 2655.72, 1339.00], ["TopMetal2", 696.00, 2651.22], ["TopMetal2", 2242.00, 2651.22], ["TopMetal2", 911.00, 346.32], ["TopMetal2", 2201.00, 346.32], ["TopMetal1", 348.60, 1256.00]]
 
 # Scan, added by the layout flow
