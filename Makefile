@@ -201,10 +201,10 @@ BIST_RUNS = "clean" \
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
 
 .PHONY: checks layout-checks signoff-checks scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation \
- power-window drop-maps
+ power-window drop-maps wide-metal-space
 
 checks: layout-checks signoff-checks
-layout-checks: check scan-shift bist-netlist xprop-netlist
+layout-checks: check scan-shift bist-netlist xprop-netlist wide-metal-space
 signoff-checks: bist-enable clock-tree em correlation power-window drop-maps
 
 # No control output unknown after reset, on the final netlist
@@ -214,6 +214,17 @@ xprop-netlist:
 	 [ $$status -eq 0 ] && grep -q "XPROP PASS" $(CHECKS)/xprop_netlist.log || \
 	 { tail -n 20 $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: failed"; exit 1; }
 	@grep "^xprop:" $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: passed"
+
+# TopMetal2 space beside lines over 5 um wide (the kit's rule TM2.bR), which sign-off's DRC does not report
+WIDE_METAL_GDS ?= $(FINAL_GDS)
+wide-metal-space:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/wide_metal_space.lyrdb
+	@test -f $(WIDE_METAL_GDS) || { echo "wide-metal-space: no GDS at $(WIDE_METAL_GDS)"; exit 1; }
+	@klayout -b -r checks/wide_metal_space.drc -rd input=$(abspath $(WIDE_METAL_GDS)) -rd top_cell=$(DESIGN_TOP) \
+	 -rd report=$(CURDIR)/$(CHECKS)/wide_metal_space.lyrdb > $(CHECKS)/wide_metal_space.log 2>&1; status=$$?; \
+	 cat $(CHECKS)/wide_metal_space.log; [ -s $(CHECKS)/wide_metal_space.lyrdb ] || status=1; \
+	 [ $$status -eq 0 ] && grep -q "^wide-metal-space: passed" $(CHECKS)/wide_metal_space.log || \
+	 { echo "wide-metal-space: failed"; exit 1; }
 
 # Access duty and power of each SRAM in the power window that sign-off judged
 power-window:
