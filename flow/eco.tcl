@@ -108,7 +108,37 @@ proc reroute_changes {} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    if {[catch {detailed_placement} message]} {
+        # In a full cluster a new cell can find no gap between locked cells. The cells up to two clearances from a
+        # new or changed cell may then move too, and their nets are routed again with the rest. Decap and fill
+        # cells there go, as in the clearing.
+        puts "eco: $message, so the cells near the changed ones are unlocked"
+        set bin [expr {round($::env(DECAP_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+        set near [dict create]
+        foreach inst [changed_instances $spacers] {
+            set box [$inst getBBox]
+            for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
+                for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} { dict set near $x,$y 1 }
+            }
+        }
+        set unlocked 0
+        set kept {}
+        foreach inst $locked {
+            set box [$inst getBBox]
+            if {![dict exists $near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]} {
+                lappend kept $inst
+            } elseif {[[$inst getMaster] getName] in $spacers} {
+                odb::dbInst_destroy $inst
+                incr ::decaps_cleared
+            } else {
+                $inst setPlacementStatus PLACED
+                incr unlocked
+            }
+        }
+        set locked $kept
+        puts "eco: $unlocked cells unlocked"
+        detailed_placement
+    }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 
