@@ -315,6 +315,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     hold_host_outputs timed
     incr electrical [reroute_changes]
 }
+
+# Closing rounds
+# When the rounds run out, the last one's routing has lengthened nets that no round judged. Slew and load alone
+# are repaired on those wires until a repair changes nothing.
+if {$round > $::env(ECO_ROUNDS)} {
+    for {set closing 1} {$closing <= $::env(ECO_CLOSING_ROUNDS)} {incr closing} {
+        extract_wires $build/eco/rerouted.spef
+        snapshot
+        global_route -start_incremental
+        repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+        incr pin_buffers [buffer_slow_macro_pins]
+        set electrical_changes [llength [changed_instances]]
+        puts "eco: closing round $closing, $electrical_changes cells new or changed for slew and load"
+        if {!$electrical_changes} {
+            global_route -end_incremental
+            break
+        }
+        incr electrical [reroute_changes]
+    }
+}
 puts "eco: $electrical nets routed again after the electrical repair, $pin_buffers buffers at macro pins"
 
 
