@@ -317,20 +317,53 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 
 # Closing rounds
-# When the rounds run out, the last one's routing has lengthened nets that no round judged. Slew and load alone
-# are repaired on those wires until a repair changes nothing.
+# When the rounds run out, the last one's routing has lengthened nets that no round judged. The driver of each
+# pin then over the slew limit, less the margin, is sized up one step with no other repair, and its nets are
+# routed again, until no pin is over. Pad pins that face the board are left as they are.
+proc slow_drivers {} {
+    set limit [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_LIMIT_MARGIN) / 100.0)}]
+    set drivers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isPad]} continue
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit} continue
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+                set cell [sta::sta_to_db_inst [get_property $driver instance]]
+                if {![[$cell getMaster] isCore]} continue
+                puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, driven by [$cell getName]"
+                dict set drivers [$cell getName] $cell
+            }
+        }
+    }
+    dict values $drivers
+}
+proc stronger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem drive]} { return NULL }
+    foreach size {2 4 8 16} {
+        set other [[ord::get_db] findMaster $stem$size]
+        if {$size <= $drive || $other eq "NULL"} continue
+        if {[llength [lmap pattern $::env(DONT_USE_CELLS) { expr {[string match $pattern $stem$size] ? 1 : [continue]} }]]} continue
+        return $other
+    }
+    return NULL
+}
 if {$round > $::env(ECO_ROUNDS)} {
     for {set closing 1} {$closing <= $::env(ECO_CLOSING_ROUNDS)} {incr closing} {
         extract_wires $build/eco/rerouted.spef
+        set drivers [slow_drivers]
+        puts "eco: closing round $closing, [llength $drivers] drivers to size up"
+        if {![llength $drivers]} break
         snapshot
         global_route -start_incremental
-        repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
-        incr pin_buffers [buffer_slow_macro_pins]
-        set electrical_changes [llength [changed_instances]]
-        puts "eco: closing round $closing, $electrical_changes cells new or changed for slew and load"
-        if {!$electrical_changes} {
-            global_route -end_incremental
-            break
+        foreach inst $drivers {
+            set stronger [stronger_master [$inst getMaster]]
+            if {$stronger eq "NULL"} {
+                puts "eco: no stronger cell for [$inst getName]"
+                continue
+            }
+            puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$stronger getName]"
+            $inst swapMaster $stronger
         }
         incr electrical [reroute_changes]
     }
