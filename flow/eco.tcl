@@ -318,22 +318,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
 # Closing rounds
 # When the rounds run out, the last one's routing has lengthened nets that no round judged. The driver of each
-# pin then over the slew limit, less the margin, is sized up one step with no other repair, and its nets are
-# routed again, until no pin is over. Pad pins that face the board are left as they are.
+# pin that the timer's slew check then finds over its limit is sized up one step with no other repair, and its
+# nets are routed again, until no pin is over. Pad pins that face the board are left as they are.
 proc slow_drivers {} {
-    set limit [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_LIMIT_MARGIN) / 100.0)}]
+    with_output_to_variable report { report_check_types -max_slew -violators -digits 3 }
     set drivers [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isPad]} continue
-        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
-            set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew <= $limit} continue
-            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-                set cell [sta::sta_to_db_inst [get_property $driver instance]]
-                if {![[$cell getMaster] isCore]} continue
-                puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, driven by [$cell getName]"
-                dict set drivers [$cell getName] $cell
-            }
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            if {[get_ports -quiet $name] eq ""} { puts "eco: the slew check names $name, which is no pin or port" }
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            set cell [sta::sta_to_db_inst [get_property $driver instance]]
+            if {![[$cell getMaster] isCore]} continue
+            puts "eco: $name at $slew ns, driven by [$cell getName]"
+            dict set drivers [$cell getName] $cell
         }
     }
     dict values $drivers
