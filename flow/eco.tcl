@@ -349,6 +349,7 @@ proc stronger_master {master} {
     }
     return NULL
 }
+set closing_buffers 0
 if {$round > $::env(ECO_ROUNDS)} {
     for {set closing 1} {$closing <= $::env(ECO_CLOSING_ROUNDS)} {incr closing} {
         extract_wires $build/eco/rerouted.spef
@@ -359,12 +360,21 @@ if {$round > $::env(ECO_ROUNDS)} {
         global_route -start_incremental
         foreach inst $drivers {
             set stronger [stronger_master [$inst getMaster]]
-            if {$stronger eq "NULL"} {
-                puts "eco: no stronger cell for [$inst getName]"
+            if {$stronger ne "NULL"} {
+                puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$stronger getName]"
+                $inst swapMaster $stronger
                 continue
             }
-            puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$stronger getName]"
-            $inst swapMaster $stronger
+            # A driver with no stronger cell, such as a flop, gets a buffer beside it for all its loads.
+            foreach driver [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+                set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
+                if {![llength $loads]} continue
+                set location [lmap value [$inst getLocation] { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }]
+                set name "closing_buffer_[incr ::closing_buffers]"
+                insert_buffer -buffer_cell $::env(ECO_WIRE_BUFFER) -load_pins $loads -location $location -buffer_name $name \
+                    -net_name "${name}_net"
+                puts "eco: $name after [get_full_name $driver] for [llength $loads] loads"
+            }
         }
         incr electrical [reroute_changes]
     }
