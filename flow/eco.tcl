@@ -318,8 +318,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
 # Closing rounds
 # When the rounds run out, the last one's routing has lengthened nets that no round judged. The driver of each
-# pin that the timer's slew check then finds over its limit is sized up one step with no other repair, and its
-# nets are routed again, until no pin is over. Pad pins that face the board are left as they are.
+# pin that the timer's slew check then finds over its limit is sized up one step, hold is repaired where it
+# misses, and the nets are routed again, until no pin is over and hold is met. Pad pins that face the board are
+# left as they are.
 proc slow_drivers {} {
     with_output_to_variable report { report_check_types -max_slew -violators -digits 3 }
     set drivers [dict create]
@@ -354,8 +355,9 @@ if {$round > $::env(ECO_ROUNDS)} {
     for {set closing 1} {$closing <= $::env(ECO_CLOSING_ROUNDS)} {incr closing} {
         extract_wires $build/eco/rerouted.spef
         set drivers [slow_drivers]
-        puts "eco: closing round $closing, [llength $drivers] drivers to size up"
-        if {![llength $drivers]} break
+        set hold [worst_slack_of min fast]
+        puts "eco: closing round $closing, [llength $drivers] drivers to size up, hold slack [format %.3f $hold] ns"
+        if {![llength $drivers] && $hold >= 0} break
         snapshot
         global_route -start_incremental
         foreach inst $drivers {
@@ -375,6 +377,11 @@ if {$round > $::env(ECO_ROUNDS)} {
                     -net_name "${name}_net"
                 puts "eco: $name after [get_full_name $driver] for [llength $loads] loads"
             }
+        }
+        if {$hold < 0} {
+            hold_host_outputs kept
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+            hold_host_outputs timed
         }
         incr electrical [reroute_changes]
     }

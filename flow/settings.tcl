@@ -131,7 +131,7 @@ setting ECO_PIN_BUFFER sg13g2_buf_2
 setting ECO_MACRO_PIN_SLEW 0.55
 setting ECO_HOLD_MARGIN 0.03
 setting ECO_ROUNDS 6
-setting ECO_CLOSING_ROUNDS 3
+setting ECO_CLOSING_ROUNDS 4
 setting ECO_WIRE_BUFFER sg13g2_buf_4
 setting ECO_SKEW_CELL sg13g2_buf_2
 setting ECO_SKEW_BUFFERS 3
