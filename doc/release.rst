@@ -2,6 +2,21 @@
 Pherkad-JXR release notes
 =========================
 
+After release 1.4
+=================
+
+Commit 95b659a keeps release 1.4's RTL, die, pads and pinout, and spaces the
+two core rings 5 um apart, as the kit's rule TM2.bR asks. The grid is an
+input of placement, so the chip is placed and routed anew, and the ECO stage
+now ends with closing rounds that clear the pins over the slew limit and
+repair hold. It is not a release. In run make-signoff-18 its sign-off passed
+setup (+0.059 ns), hold (+0.093 ns), DRC with no marker and the gate-level
+runs, but its rtl check failed on 284 registers of ``u_core.u_pct`` that
+equivalence proved equal to the RTL, and LVS had not finished when the work
+stopped. The release bars and the kit's extra DRC rules have not run on its
+layout. The record "TopMetal2 space
+between the core rings" in ``runs/`` gives the runs.
+
 Release 1.4
 ===========
 
@@ -26,6 +41,12 @@ commit 5589f6f.
 Open in release 1.4
 -------------------
 
+- Its two core rings run 3 um apart on TopMetal2 along the north and south
+  sides, where the kit's recommended rule TM2.bR asks for 5 um beside a line
+  wider than 5 um. A DRC of its GDS shows the two markers
+  ``pherkad_jxr:drc:rule/TM2.bR``, at (1502.16, 339.82) and (1502.16,
+  2657.72). Sign-off's DRC does not report that rule. Commit 95b659a spaces
+  the rings 5 um apart but is not a release.
 - The fill is in no timing run, since sign-off extracts the DEF (R37).
 - Dynamic drop is not analysed; sign-off judges static drop only.
 - The gating proof of the quantizer is bounded at 15 cycles from reset;

@@ -61,6 +61,14 @@ fix-check           2117a54 slack [14] +0.204    0         +0.096    \-       \-
 make-signoff-11     5589f6f sign-off   +0.204    0         +0.096    0        0     SIGNOFF PASS, 28 passed; routing-exp's DEF byte for byte
 release-1.4         5589f6f release    +0.204    0         +0.096    0        0     signoff --release on the layout of make-signoff-11
 extra-drc-1.4       5589f6f DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-11's GDS
+ring-3um            dd26248 GDS [15]   \-        \-        \-        \-       2     rings 3 um apart: TM2.bR found; ECO rounds as make-signoff-11
+make-signoff-12     dd26248 sign-off   \-        \-        \-        \-       \-    FAIL: rings 5 um apart; ECO legalization, DPL-0036
+make-signoff-13     8964b1e sign-off   \-        \-        \-        0        \-    FAIL: 2 pins over 1.0 ns slew; stopped after 18 checks
+make-signoff-14     d9ab573 GDS [16]   -0.972    \-        \-        0        \-    stopped: closing slew repair chained rst_n's buffers
+make-signoff-15     dd54591 sign-off   \-        \-        \-        0        \-    FAIL: 4 pins over 1.0 ns slew after the closing sizing
+make-signoff-16     4b5b526 GDS [16]   \-        \-        \-        0        \-    stopped: 3 judged pins over 1.0 ns behind a flop
+make-signoff-17     2946051 final [16] +0.058    0         -0.004    0        \-    stopped early in sign-off: the flow's hold after closing rounds
+make-signoff-18     95b659a sign-off   +0.059    0         +0.093    0        0     FAIL: rtl check, 284 registers; LVS unfinished at the stop
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -108,6 +116,13 @@ configuration whose window names the workload's ``coder_bound`` figures.
 says, on a layout built outside a ``make signoff`` run. The slack is
 sign-off's.
 
+[15] The grid stage with ``PDN_RING_SPACING=3.0``, its DEF streamed by
+``flow/gds.py`` and judged by ``make wide-metal-space``, then the flow on to
+the final stage. The DRC count is that check's.
+
+[16] The flow's own figures at the final stage; the run was stopped before
+sign-off or early in it.
+
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
 sign-off deck's density markers; the router's checker found none.
@@ -136,6 +151,8 @@ Records
   coder-window, make-signoff-10, routing-exp, fix-check, make-signoff-11,
   release-1.4, extra-drc-1.4);
   the mutation record (function-head, mutant-proof-2)
+- TopMetal2 space between the core rings (ring-3um,
+  make-signoff-12 to make-signoff-18)
 
 RTL freeze
 ----------
