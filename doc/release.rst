@@ -12,8 +12,8 @@ now ends with closing rounds that clear the pins over the slew limit and
 repair hold. It is not a release. In run make-signoff-18 its sign-off passed
 setup (+0.059 ns), hold (+0.093 ns), DRC with no marker and the gate-level
 runs, but its rtl check failed on 284 registers of ``u_core.u_pct`` that
-equivalence proved equal to the RTL, and LVS had not finished when the work
-stopped. The release bars and the kit's extra DRC rules have not run on its
+equivalence proved equal to the RTL, so its verdict was SIGNOFF FAIL with 27
+checks passed, LVS among them. The release bars and the kit's extra DRC rules have not run on its
 layout. The record "TopMetal2 space
 between the core rings" in ``runs/`` gives the runs.
 

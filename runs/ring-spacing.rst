@@ -128,8 +128,7 @@ the flop's Q net above at 1.118 ns and hold at -0.004 ns, added
 and hold at +0.094 ns. The flow's final timing read +0.058 ns of setup and
 +0.094 ns of hold at clk, with no router violation.
 
-Sign-off's lines, times left out, as far as the run had come when the work
-stopped, with LVS still extracting::
+Sign-off's lines, times left out::
 
     PASS  electrical   37 of 37 items passed
     PASS  slack        78 of 78 items passed
@@ -141,6 +140,9 @@ stopped, with LVS still extracting::
     FAIL  rtl          5 of 6 items passed
             fail registers: 284 of 11319 registers' next states differ from the RTL: u_core.u_pct.emit_valid[0], u_core.u_pct.emit_valid[1], u_core.u_pct.g_carry[0].group_values[0][0], u_core.u_pct.g_carry[0].group_values[0][10], u_core.u_pct.g_carry[0].group_values[0][11] and 279 more
     PASS  mutants      2 of 2 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF FAIL pherkad_jxr (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Design, size, structure, bench, placement, antenna, crossings, coverage,
 equiv, parasitics, grid, corners, exceptions, clocks, constrained, sdc and
@@ -165,17 +167,17 @@ Setup, slow: shift                    +0.688 ns              +0.246 ns
 Hold, fast: func, capture             +0.096 ns              +0.093 ns
 Hold, fast: bist                      +0.096 ns              +0.101 ns
 Hold, fast: shift                     +0.106 ns              +0.093 ns
-Static drop, VDD                      3.72 mV (0.34%)        2.38 mV (0.22%) [2]
+Power, peak workload window           79.35 mW               79.55 mW
+Static drop, VDD                      3.72 mV (0.34%)        2.38 mV (0.22%)
+Cells placed                          68,957                 69,066
+Wire                                  7,316,240 um           7,372,988 um
 ===================================== ====================== ======================
 
 [1] On the grid stage with the rings 3 um apart (run ring-3um).
 
-[2] Read from the drop analysis's log of the run, at its own power, which
-the run's report had not yet written when the work stopped.
-
-The views' 83 read-back checks passed before sign-off started. Not run on
-this layout: LVS to its end, the checks that read sign-off's results
+The views' 83 read-back checks passed before sign-off started, and
+``runs/signoff.csv`` holds this run's figures. Not run to their end on this
+layout when the work stopped: the checks that read sign-off's results
 (``A_BIST_EN`` timing, clock trees, EM, drop maps, power window,
-correlation), ``signoff run --release`` and the kit's extra DRC rules.
-``runs/signoff.csv`` still holds make-signoff-11's figures, since the run had
-not written its record.
+correlation). ``signoff run --release`` and the kit's extra DRC rules have
+not run on it.

@@ -19,19 +19,19 @@ pherkad_jxr,bench_strip_start_gap_cycles,115
 pherkad_jxr,bench_text_bits_per_pixel,1.794
 pherkad_jxr,bench_text_mpixel_per_s,80.03
 pherkad_jxr,bench_text_nonzero_fraction,0.0984
-pherkad_jxr,cell_area_um2,1.29545e+06
+pherkad_jxr,cell_area_um2,1.29709e+06
 pherkad_jxr,core_area_um2,5.23499e+06
 pherkad_jxr,die_area_um2,9.03002e+06
 pherkad_jxr,excepted_endpoints,40892
 pherkad_jxr,exceptions,30
-pherkad_jxr,hold_slack_ns,0.096446
+pherkad_jxr,hold_slack_ns,0.093459
 pherkad_jxr,max_delays_ns,58.333
 pherkad_jxr,period_ns,8.333
-pherkad_jxr,power_mw,79.3535
-pherkad_jxr,setup_slack_ns,0.204134
+pherkad_jxr,power_mw,79.5496
+pherkad_jxr,setup_slack_ns,0.059345
 pherkad_jxr,synth_cells,50779
-pherkad_jxr,timed_endpoints,110611
-pherkad_jxr,wire_length_um,7.31624e+06
+pherkad_jxr,timed_endpoints,110607
+pherkad_jxr,wire_length_um,7.37299e+06
 pherkad_jxr_eco,bench_bist_cycles,10253
 pherkad_jxr_eco,bench_bits_per_pixel,0.801
 pherkad_jxr_eco,bench_cycles_per_mb,384
