@@ -13,9 +13,9 @@ repair hold. It is not a release. In run make-signoff-18 its sign-off passed
 setup (+0.059 ns), hold (+0.093 ns), DRC with no marker and the gate-level
 runs, but its rtl check failed on 284 registers of ``u_core.u_pct`` that
 equivalence proved equal to the RTL, so its verdict was SIGNOFF FAIL with 27
-checks passed, LVS among them. The release bars and the kit's extra DRC rules have not run on its
-layout. The record "TopMetal2 space
-between the core rings" in ``runs/`` gives the runs.
+checks passed, LVS among them. The release bars and the kit's extra DRC rules
+have not run on its layout. The record "TopMetal2 space between the core
+rings" in ``runs/`` gives the runs.
 
 Release 1.4
 ===========

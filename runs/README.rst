@@ -61,7 +61,7 @@ fix-check           2117a54 slack [14] +0.204    0         +0.096    \-       \-
 make-signoff-11     5589f6f sign-off   +0.204    0         +0.096    0        0     SIGNOFF PASS, 28 passed; routing-exp's DEF byte for byte
 release-1.4         5589f6f release    +0.204    0         +0.096    0        0     signoff --release on the layout of make-signoff-11
 extra-drc-1.4       5589f6f DRC [4]    \-        \-        \-        \-       0     the kit's extra rules too, on make-signoff-11's GDS
-ring-3um            dd26248 GDS [15]   \-        \-        \-        \-       2     rings 3 um apart: TM2.bR found; ECO rounds as make-signoff-11
+ring-3um            dd26248 GDS [15]   \-        \-        \-        \-       2     rings 3 um apart: TM2.bR found; ECO rounds as release 1.4's
 make-signoff-12     dd26248 sign-off   \-        \-        \-        \-       \-    FAIL: rings 5 um apart; ECO legalization, DPL-0036
 make-signoff-13     8964b1e sign-off   \-        \-        \-        0        \-    FAIL: 2 pins over 1.0 ns slew; stopped after 18 checks
 make-signoff-14     d9ab573 GDS [16]   -0.972    \-        \-        0        \-    stopped: closing slew repair chained rst_n's buffers
