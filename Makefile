@@ -201,10 +201,10 @@ BIST_RUNS = "clean" \
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(addsuffix .lef,$(MACROS)))
 
 .PHONY: checks layout-checks signoff-checks scan-shift bist-netlist bist-enable xprop-netlist clock-tree em correlation \
- power-window drop-maps wide-metal-space
+ power-window drop-maps wide-metal-space eq-final
 
 checks: layout-checks signoff-checks
-layout-checks: check scan-shift bist-netlist xprop-netlist wide-metal-space
+layout-checks: check scan-shift bist-netlist xprop-netlist wide-metal-space eq-final
 signoff-checks: bist-enable clock-tree em correlation power-window drop-maps
 
 # No control output unknown after reset, on the final netlist
@@ -217,6 +217,17 @@ xprop-netlist:
 
 # TopMetal2 space beside lines over 5 um wide (the kit's rule TM2.bR), which sign-off's DRC does not report
 WIDE_METAL_GDS ?= $(FINAL_GDS)
+# Final netlist against the RTL, scan held off. It stands in for sign-off's rtl check while that check is listed
+# as a fault of the command in signoff/pending.
+eq-final:
+	@mkdir -p $(CHECKS); rm -rf $(CHECKS)/eq_final
+	@test -f $(CHECK_NETLIST) || { echo "eq-final: no netlist at $(CHECK_NETLIST)"; exit 1; }
+	@$(EQUIVALENCE) $(CHECK_NETLIST) $(CHECKS)/eq_final > $(CHECKS)/eq_final.log 2>&1; status=$$?; \
+	 tail -n 1 $(CHECKS)/eq_final.log; \
+	 [ $$status -eq 0 ] && [ -f $(CHECKS)/eq_final/passed ] || \
+	 { echo "eq-final: failed"; exit 1; }
+	@echo "eq-final: passed"
+
 wide-metal-space:
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/wide_metal_space.lyrdb
 	@test -f $(WIDE_METAL_GDS) || { echo "wide-metal-space: no GDS at $(WIDE_METAL_GDS)"; exit 1; }
