@@ -7,52 +7,6 @@ file mkdir $reports
 run_hook final
 set block [ord::get_db_block]
 
-# Cells moved and nets routed again
-# Sign-off's router check found a Metal2 spacing fault on a net at a cell's pin that the layout tool's own check
-# does not report. Routing the net alone again kept the same pin access, so the cell moves by the given distance
-# first, with every other cell locked, and all its nets are routed again with those listed. The fill leaves the
-# rows while the cell moves and comes back below.
-if {[llength $::env(FINAL_REROUTE_NETS)] || [llength $::env(FINAL_MOVE_CELLS)]} {
-    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    if {[llength $::env(FINAL_MOVE_CELLS)]} {
-        foreach inst [$block getInsts] {
-            if {[string match FILL_* [$inst getName]]} { odb::dbInst_destroy $inst }
-        }
-    }
-    foreach {name distance} $::env(FINAL_MOVE_CELLS) {
-        set moved [$block findInst $name]
-        if {$moved eq "NULL"} { error "final: no cell $name to move" }
-        lassign [$moved getLocation] x y
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {$inst ne $moved && [$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        $moved setLocation [expr {$x + round($distance * [$block getDbUnitsPerMicron])}] $y
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        check_placement
-        puts "final: $name moved from $x $y to [$moved getLocation]"
-        foreach iterm [$moved getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-    }
-    foreach name $::env(FINAL_REROUTE_NETS) {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "final: no net $name to route again" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/reroute_drc.rpt -verbose 1
-    puts "final: [llength $::env(FINAL_REROUTE_NETS)] nets routed again"
-}
-
 # Fill cells in the gaps that the decap cells leave
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -136,12 +136,6 @@ setting ECO_WIRE_BUFFER sg13g2_buf_4
 setting ECO_SKEW_CELL sg13g2_buf_2
 setting ECO_SKEW_BUFFERS 3
 
-# Final
-# A net that sign-off's router check faulted and the layout tool's check passed (runs make-signoff-9 and 10: Metal2
-# spacing at the pin B1 of _055119_), and that cell moved one site to the east
-setting FINAL_REROUTE_NETS {{u_core.u_quant.g_ring[2].g_slot[3].coefficient[15]}}
-setting FINAL_MOVE_CELLS {_055119_ 0.48}
-
 # Fill
 # Plain fill where no decap cell fits, and where cells added after routing left room. Decap cells placed after
 # routing break Metal1 spacing (M1.b).
