@@ -69,6 +69,13 @@ make-signoff-15     dd54591 sign-off   \-        \-        \-        0        \-
 make-signoff-16     4b5b526 GDS [16]   \-        \-        \-        0        \-    stopped: 3 judged pins over 1.0 ns behind a flop
 make-signoff-17     2946051 final [16] +0.058    0         -0.004    0        \-    stopped early in sign-off: the flow's hold after closing rounds
 make-signoff-18     95b659a sign-off   +0.059    0         +0.093    0        0     FAIL: rtl check, 284 registers; 27 passed, LVS among them
+rtl-make-signoff-18 95b659a rtl [17]   \-        \-        \-        \-       \-    FAIL: make-signoff-18's netlist, the same 284 registers
+rtl-ring-3um        95b659a rtl [17]   \-        \-        \-        \-       \-    PASS: ring-3um's final netlist, 11,318 registers
+rtl-synth           95b659a rtl [17]   \-        \-        \-        \-       \-    PASS: the synthesized netlist, 11,318 registers
+equiv-ring-3um      95b659a equiv [17] \-        \-        \-        \-       \-    PASS: make-signoff-18's final netlist against ring-3um's
+eq-final-18         95b659a eq [18]    \-        \-        \-        \-       \-    PASS: make-signoff-18's final netlist proved equal to the RTL
+eq-final-fault      95b659a eq [18]    \-        \-        \-        \-       \-    FAIL as meant: the same with one inverter made a buffer
+final-unmoved       c04639b route [17] \-        \-        \-        \-       \-    PASS: make-signoff-18's ECO database, no cell moved
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -123,6 +130,12 @@ the final stage. The DRC count is that check's.
 [16] The flow's own figures at the final stage; the run was stopped before
 sign-off or early in it.
 
+[17] ``signoff run --only CHECK`` alone, with ``-D final=`` or ``-D synth=``
+naming the layout or netlist that it reads (record "Sign-off's rtl check on
+the layout with the core rings 5 um apart").
+
+[18] ``tools/equivalence.sh`` on a final netlist, as ``make eq-final`` runs it.
+
 [2] The flow's own timing after routing. The sign-off run extracts the same
 layout afresh and reads the setup slack 0.19 ns lower. Its DRC count is the
 sign-off deck's density markers; the router's checker found none.
@@ -153,6 +166,9 @@ Records
   the mutation record (function-head, mutant-proof-2)
 - TopMetal2 space between the core rings (ring-3um,
   make-signoff-12 to make-signoff-18)
+- Sign-off's rtl check on the layout with the core rings 5 um apart
+  (rtl-make-signoff-18, rtl-ring-3um, rtl-synth, equiv-ring-3um,
+  eq-final-18, eq-final-fault, final-unmoved)
 
 RTL freeze
 ----------

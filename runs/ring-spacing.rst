@@ -146,13 +146,15 @@ Sign-off's lines, times left out::
 
 Design, size, structure, bench, placement, antenna, crossings, coverage,
 equiv, parasitics, grid, corners, exceptions, clocks, constrained, sdc and
-macros passed too. The equiv check proved the final netlist equal to the RTL
-with ``scan_en`` low, and the gate-level runs passed. The synthesized netlist
-comes from the same RTL and synthesis script as make-signoff-11's, whose rtl
-check passed. The cause of the 284 differences, all in ``u_core.u_pct``, was
-not looked into, so a fault is not ruled out. The layout checks beside sign-off passed (floorplan
-and scan, scan shift, BIST clean and with a fault in each SRAM, the four-state
-run on the final netlist, and ``wide-metal-space`` with no marker).
+macros passed too. The equiv check proved the final netlist equal to the
+synthesized netlist with ``scan_en`` low, and the gate-level runs passed. The
+synthesized netlist comes from the same RTL and synthesis script as
+make-signoff-11's, whose rtl check passed. The record "Sign-off's rtl check on
+the layout with the core rings 5 um apart" traces the 284 differences, all in
+``u_core.u_pct``, to the check itself. The layout checks beside sign-off
+passed (floorplan and scan, scan shift, BIST clean and with a fault in each
+SRAM, the four-state run on the final netlist, and ``wide-metal-space`` with
+no marker).
 
 Against release 1.4's layout (make-signoff-11), in sign-off's figures:
 
