@@ -5,17 +5,35 @@ Pherkad-JXR release notes
 After release 1.4
 =================
 
-Commit 95b659a keeps release 1.4's RTL, die, pads and pinout, and spaces the
-two core rings 5 um apart, as the kit's rule TM2.bR asks. The grid is an
-input of placement, so the chip is placed and routed anew, and the ECO stage
-now ends with closing rounds that clear the pins over the slew limit and
-repair hold. It is not a release. In run make-signoff-18 its sign-off passed
-setup (+0.059 ns), hold (+0.093 ns), DRC with no marker and the gate-level
-runs, but its rtl check failed on 284 registers of ``u_core.u_pct`` that
-equivalence proved equal to the RTL, so its verdict was SIGNOFF FAIL with 27
-checks passed, LVS among them. The release bars and the kit's extra DRC rules
-have not run on its layout. The record "TopMetal2 space between the core
-rings" in ``runs/`` gives the runs.
+Commit 2c5acd2 keeps release 1.4's RTL, synthesized netlist, die, pads and
+pinout, and spaces the two core rings 5 um apart, as the kit's rule TM2.bR
+asks. The grid is an input of placement, so the chip is placed and routed
+anew. The ECO stage ends with closing rounds that clear the pins over the
+slew limit and repair hold, and the final stage no longer moves a cell
+(release 1.4's move stays in ``eco/final_move.tcl``). It is not a release.
+
+``make signoff THREADS=8`` in a fresh clone of commit 2c5acd2, with an empty
+build folder (run make-signoff-19), gave SIGNOFF OPEN: 27 checks passed,
+among them setup (+0.059 ns), hold (+0.093 ns), DRC, LVS and the gate-level
+runs. The rtl check failed and was taken as open, under the one row of
+``signoff/pending``, which lists it as a fault of the command:
+
+- Sign-off's equiv check compares the final netlist with the synthesized
+  netlist, register by register. Its rtl check compares the final netlist
+  with the RTL.
+- On this layout the rtl check reports 284 registers of ``u_core.u_pct`` as
+  differing from the RTL. It passes on the synthesized netlist and on the
+  final netlist of release 1.4's flow, and its equiv check proves this final
+  netlist equal to the latter register by register.
+- ``make eq-final`` proves the final netlist equal to the RTL, scan enable
+  low, and stands in for the rtl check. It passed on this layout.
+
+The views' 83 read-back checks and all the project's own checks passed,
+``make wide-metal-space`` with no marker among them, and the kit's extra DRC
+rules found no counted marker on its GDS (run extra-drc-19). With a row open
+the release bars cannot pass, so the layout is not signed off or released. The records "TopMetal2 space between the core
+rings" and "Sign-off's rtl check on the layout with the core rings 5 um
+apart" in ``runs/`` give the runs.
 
 Release 1.4
 ===========
@@ -45,7 +63,7 @@ Open in release 1.4
   sides, where the kit's recommended rule TM2.bR asks for 5 um beside a line
   wider than 5 um. A DRC of its GDS shows the two markers
   ``pherkad_jxr:drc:rule/TM2.bR``, at (1502.16, 339.82) and (1502.16,
-  2657.72). Sign-off's DRC does not report that rule. Commit 95b659a spaces
+  2657.72). Sign-off's DRC does not report that rule. Commit 2c5acd2 spaces
   the rings 5 um apart but is not a release.
 - The fill is in no timing run, since sign-off extracts the DEF (R37).
 - Dynamic drop is not analysed; sign-off judges static drop only.

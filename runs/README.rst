@@ -76,6 +76,8 @@ equiv-ring-3um      95b659a equiv [17] \-        \-        \-        \-       \-
 eq-final-18         95b659a eq [18]    \-        \-        \-        \-       \-    PASS: make-signoff-18's final netlist proved equal to the RTL
 eq-final-fault      95b659a eq [18]    \-        \-        \-        \-       \-    FAIL as meant: the same with one inverter made a buffer
 final-unmoved       c04639b route [17] \-        \-        \-        \-       \-    PASS: make-signoff-18's ECO database, no cell moved
+make-signoff-19     2c5acd2 sign-off   +0.059    0         +0.093    0        0     OPEN: rtl check as a fault of the command; 27 passed
+extra-drc-19        c04639b DRC [4]    \-        \-        \-        \-       0     extra rules too, final-unmoved's GDS (make-signoff-19's DEF)
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -168,7 +170,8 @@ Records
   make-signoff-12 to make-signoff-18)
 - Sign-off's rtl check on the layout with the core rings 5 um apart
   (rtl-make-signoff-18, rtl-ring-3um, rtl-synth, equiv-ring-3um,
-  eq-final-18, eq-final-fault, final-unmoved)
+  eq-final-18, eq-final-fault, final-unmoved, make-signoff-19,
+  extra-drc-19)
 
 RTL freeze
 ----------

@@ -97,3 +97,46 @@ and ``FINAL_REROUTE_NETS`` empty, and sign-off's routing check alone on it.
 Sign-off's routing check passed on it, 5 of 5 items in 1,887 s, with
 7,373,000 um of wire. The final stage no longer runs those lines; they stay
 in ``eco/final_move.tcl``, outside make and CI.
+
+Run make-signoff-19
+-------------------
+
+Run make-signoff-19 is ``make signoff THREADS=8`` in a fresh clone of commit
+2c5acd2 (the final stage without the move, and the row of
+``signoff/pending`` above) with an empty build folder. Its ECO database and
+final DEF have the same SHA-256 as those of run final-unmoved, so its layout
+is make-signoff-18's with ``_055119_`` left in place. Sign-off's lines, times
+left out::
+
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        78 of 78 items passed
+    PASS  power        5 of 5 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  rtl          5 of 6 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN pherkad_jxr (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The rtl check named the same 284 registers. Design, size, structure, bench,
+antenna, placement, crossings, equiv, grid, parasitics, corners, coverage,
+clocks, exceptions, constrained, sdc, macros, mutants and goals passed too.
+Setup was +0.059 ns (func and capture; bist +0.178 ns, shift +0.246 ns),
+hold +0.093 ns, power 79.55 mW, the static drop 2.38 mV (0.22%) on VDD,
+69,066 cells placed and 7,372,985 um of wire. The views' 83 read-back checks
+and all the project's own checks passed: floorplan and scan, scan shift,
+BIST clean and with a fault in each SRAM, the four-state run on the final
+netlist, ``wide-metal-space`` with no marker and ``eq-final`` beside
+sign-off; ``A_BIST_EN`` with 5.454 ns of slack, the clock trees (host-link
+port registers 0.107 ns from their mean, slow), EM (37.5% worst, Metal1),
+the correlation (largest gap 0.002 ns), the power window and the drop maps
+after it. ``runs/signoff.csv`` takes its figures. ``signoff lock`` passed on
+the working copy at commit 9e2d5cb, which changes no locked file.
+
+Run extra-drc-19 is ``make extra-drc THREADS=3`` at commit c04639b on run
+final-unmoved's GDS, which the same scripts made from the final DEF that
+make-signoff-19 built again. The kit's deck with its
+extra rules ran 863 rules and density with no counted marker, in 6,869 s; the
+922 markers where a bond pad meets its I/O cell, inside the kit's cells, are
+not counted, as on release 1.4's GDS.

@@ -28,10 +28,10 @@ pherkad_jxr,hold_slack_ns,0.093459
 pherkad_jxr,max_delays_ns,58.333
 pherkad_jxr,period_ns,8.333
 pherkad_jxr,power_mw,79.5496
-pherkad_jxr,setup_slack_ns,0.059345
+pherkad_jxr,setup_slack_ns,0.059293
 pherkad_jxr,synth_cells,50779
 pherkad_jxr,timed_endpoints,110607
-pherkad_jxr,wire_length_um,7.37299e+06
+pherkad_jxr,wire_length_um,7.37298e+06
 pherkad_jxr_eco,bench_bist_cycles,10253
 pherkad_jxr_eco,bench_bits_per_pixel,0.801
 pherkad_jxr_eco,bench_cycles_per_mb,384
