@@ -30,8 +30,10 @@ runs. The rtl check failed and was taken as open, under the one row of
 
 The views' 83 read-back checks and all the project's own checks passed,
 ``make wide-metal-space`` with no marker among them, and the kit's extra DRC
-rules found no counted marker on its GDS (run extra-drc-19). With a row open
-the release bars cannot pass, so the layout is not signed off or released. The records "TopMetal2 space between the core
+rules found no counted marker on its GDS (run extra-drc-19). ``signoff run
+--release``, which takes no open row, gave SIGNOFF FAIL with 28 checks
+passed and the rtl check alone failed (run release-bars-19), so the layout is
+not signed off or released. The records "TopMetal2 space between the core
 rings" and "Sign-off's rtl check on the layout with the core rings 5 um
 apart" in ``runs/`` give the runs.
 

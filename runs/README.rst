@@ -78,6 +78,7 @@ eq-final-fault      95b659a eq [18]    \-        \-        \-        \-       \-
 final-unmoved       c04639b route [17] \-        \-        \-        \-       \-    PASS: make-signoff-18's ECO database, no cell moved
 make-signoff-19     2c5acd2 sign-off   +0.059    0         +0.093    0        0     OPEN: rtl check as a fault of the command; 27 passed
 extra-drc-19        c04639b DRC [4]    \-        \-        \-        \-       0     extra rules too, final-unmoved's GDS (make-signoff-19's DEF)
+release-bars-19     2c5acd2 release    +0.059    0         +0.093    0        0     FAIL: signoff --release on make-signoff-19's layout; rtl alone
 =================== ======= ========== ========= ========= ========= ======== ===== ========================
 
 [1] The synthesis estimate before any repair, with ideal clocks and wires by
@@ -171,7 +172,7 @@ Records
 - Sign-off's rtl check on the layout with the core rings 5 um apart
   (rtl-make-signoff-18, rtl-ring-3um, rtl-synth, equiv-ring-3um,
   eq-final-18, eq-final-fault, final-unmoved, make-signoff-19,
-  extra-drc-19)
+  extra-drc-19, release-bars-19)
 
 RTL freeze
 ----------

@@ -140,3 +140,12 @@ make-signoff-19 built again. The kit's deck with its
 extra rules ran 863 rules and density with no counted marker, in 6,869 s; the
 922 markers where a bond pad meets its I/O cell, inside the kit's cells, are
 not counted, as on release 1.4's GDS.
+
+Run release-bars-19 is ``signoff run signoff/pherkad_jxr.toml --release -j 6``
+on make-signoff-19's layout, in its clone, with an output folder of its own.
+The release bars take no open row, so the rtl check, with the same 284
+registers, failed, and the verdict was SIGNOFF FAIL with 28 checks passed.
+Every other check passed as in make-signoff-19, and the record check found
+all 35 figures within 2% of ``runs/signoff.csv``. The layout is neither
+signed off nor released, and no release follows it until the check is
+mended.
