@@ -215,8 +215,6 @@ xprop-netlist:
 	 { tail -n 20 $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: failed"; exit 1; }
 	@grep "^xprop:" $(CHECKS)/xprop_netlist.log; echo "xprop-netlist: passed"
 
-# TopMetal2 space beside lines over 5 um wide (the kit's rule TM2.bR), which sign-off's DRC does not report
-WIDE_METAL_GDS ?= $(FINAL_GDS)
 # Final netlist against the RTL, scan held off. It stands in for sign-off's rtl check while that check is listed
 # as a fault of the command in signoff/pending.
 eq-final:
@@ -228,6 +226,8 @@ eq-final:
 	 { echo "eq-final: failed"; exit 1; }
 	@echo "eq-final: passed"
 
+# TopMetal2 space beside lines over 5 um wide (the kit's rule TM2.bR), which sign-off's DRC does not report
+WIDE_METAL_GDS ?= $(FINAL_GDS)
 wide-metal-space:
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/wide_metal_space.lyrdb
 	@test -f $(WIDE_METAL_GDS) || { echo "wide-metal-space: no GDS at $(WIDE_METAL_GDS)"; exit 1; }
