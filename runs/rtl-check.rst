@@ -93,9 +93,8 @@ Release 1.4's final stage moved ``_055119_`` one site east and routed its
 nets again, which cleared a Metal2 spacing fault that sign-off's router check
 found at that cell's pin. Run final-unmoved is the final and GDS stages of
 commit c04639b on make-signoff-18's ECO database, with ``FINAL_MOVE_CELLS``
-and ``FINAL_REROUTE_NETS`` empty, and sign-off's routing check alone on it.
-Sign-off's routing check passed on it, 5 of 5 items in 1,887 s, with
-7,373,000 um of wire. The final stage no longer runs those lines; they stay
+and ``FINAL_REROUTE_NETS`` empty, and sign-off's routing check alone on it,
+which passed, 5 of 5 items in 1,887 s, with 7,373,000 um of wire. The final stage no longer runs those lines; they stay
 in ``eco/final_move.tcl``, outside make and CI.
 
 Run make-signoff-19
@@ -136,10 +135,10 @@ the working copy at commit 9e2d5cb, which changes no locked file.
 
 Run extra-drc-19 is ``make extra-drc THREADS=3`` at commit c04639b on run
 final-unmoved's GDS, which the same scripts made from the final DEF that
-make-signoff-19 built again. The kit's deck with its
-extra rules ran 863 rules and density with no counted marker, in 6,869 s; the
-922 markers where a bond pad meets its I/O cell, inside the kit's cells, are
-not counted, as on release 1.4's GDS.
+make-signoff-19 built again. The kit's deck with its extra rules ran 863
+rules and density with no counted marker, in 6,869 s; the 922 markers where a
+bond pad meets its I/O cell, inside the kit's cells, are not counted, as on
+release 1.4's GDS (run extra-drc-1.4).
 
 Run release-bars-19 is ``signoff run signoff/pherkad_jxr.toml --release -j 6``
 on make-signoff-19's layout, in its clone, with an output folder of its own.
